@@ -1,0 +1,261 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : specification of the cube processor
+.. ----------------------------------------------------------------------------
+
+==================================================
+Range-Doppler-angle cube processor: specification
+==================================================
+
+1 Design
+========
+
+rcp turns one radar frame into at most 16 track reports. A frame is a cube of
+64 pulses, each holding 4 antennas and 64 range bins of 16-bit complex
+samples (512 kbit). The cube store holds exactly one cube, so a frame runs in
+phases that follow each other:
+
+1. Ingest writes the 64 pulses into the cube store at the receiver's rate.
+2. The Doppler pass runs windowed 64-point radix-4 FFTs in place along slow
+   time, for every range bin and antenna.
+3. The detector scans the range-Doppler map, and the beamformer measures the
+   angle of each detection.
+4. The tracker associates the detections with its 16 tracks and updates them.
+   The report unit sends the track reports and raises irq_frame.
+
+The ports, registers and resets are defined in the interface document. This
+document defines the processing (section 4), the units and their interfaces
+(sections 3 and 5), and the plan of clocks, floorplan and timing.
+
+2 Sequence of a frame
+=====================
+
+The sequencer runs the phases of one frame at a time.
+
+===========  =========================================  =====================================
+Phase        Starts when                                Ends when
+===========  =========================================  =====================================
+ingest       the store is free (last read of the         the last beat of the frame is written
+             previous frame done)
+Doppler      ingest has ended and the previous frame's   the last butterfly result is written
+             report and readback are done
+detection    the Doppler pass has ended                  the scan, the beamformer and the
+                                                         tracker update are done
+report       detection has ended                         irq_frame, then the readback if armed
+===========  =========================================  =====================================
+
+The store is free again after the beamformer's last read, or after the
+readback's last cube read when the cube readback is armed. Ingest of the next
+frame then overlaps the report.
+
+3 Cube store
+============
+
+3.1 Mapping
+-----------
+
+A sample s(a, r, p) is {Q[15:0], I[15:0]}. A 64-bit word holds one antenna
+pair g (0 or 1): w(g, r, p) = {s(2g+1, r, p), s(2g, r, p)}. The word is stored
+in bank b and address A as below, where ds(p) = (p[5:4] + p[3:2] + p[1:0]) mod 4
+is the digit sum of the pulse index.
+
+================  =========================
+Field             Value
+================  =========================
+bank b (4 bits)   {r[0], g, ds(p)}
+address (9 bits)  {r[5:1], p[5:2]}
+================  =========================
+
+Banks 0 to 7 hold r[0] = 0 and banks 8 to 15 hold r[0] = 1. After the Doppler
+pass, Doppler bin d of range bin r sits at p = digit-reverse-4(d), which
+reverses the order of the three base-4 digits of d.
+
+3.2 Access pipeline
+-------------------
+
+A read takes exactly 4 cycles from the requester's address register to the
+operand register: address crossbar into the bank slice's command register,
+SRAM access, the slice's read register at the SRAM pins, and read crossbar
+into the operand register. A write takes 2 cycles: write crossbar into the
+slice's write register, then the SRAM write. The read crossbar has, for each
+antenna pair g, one lane for each digit sum; lane (g, ds) selects the half
+r[0] and carries one bank a cycle.
+
+The store has five access ports. Ingest writes one word a cycle. The FFT
+control reads and writes up to 8 words a cycle (the 4 points of a butterfly for
+both pairs). Reader A (the detector, or the debug readback) and reader B (the
+beamformer) each read one cell (r, p), which is both words w(0, r, p) and
+w(1, r, p), a cycle. Readers A and B conflict only when their cells have the
+same digit sum; reader B then wins and reader A is held for that cycle. The
+sequencer never lets ingest, the FFT and the readers meet on the store.
+
+3.3 Butterfly schedule
+----------------------
+
+The Doppler pass runs stage by stage (s = 0, 1, 2), group by group
+(b = 0 to 15) and range bin by range bin (r = 0 to 63, fastest), one butterfly
+issue a cycle. In stage s the butterfly combines the 4 points whose base-4
+digit 2 - s takes the values j = 0 to 3, and the group number fills the other
+two digits, high digit from b[3:2]:
+
+=======  ==========================  =====================
+Stage    Point j at p                Twiddle position t
+=======  ==========================  =====================
+0        {j, b[3:2], b[1:0]}         t = b (0 to 15)
+1        {b[3:2], j, b[1:0]}         t = b[1:0]
+2        {b[3:2], b[1:0], j}         none
+=======  ==========================  =====================
+
+Results are written back to the addresses of the points that were read (in
+place), output q to the position of point q. The read-to-write latency L is
+odd and below 64, so that the reads and writes of one cycle fall into opposite
+halves of the store.
+
+With 4 engines, engine e takes antenna e. With 2 engines, engines 0 and 1 take
+pair 0 in a first pass of all three stages and pair 1 in a second pass. With 3
+engines, engines 0 and 1 take pair 0 and engine 2 antenna 2 in the first pass,
+writing its half word under the SRAM bit mask, and engine 2 takes antenna 3 in
+the second pass.
+
+4 Processing
+============
+
+All arithmetic is on two's complement integers. x >>> n is an arithmetic
+shift right (floor division by 2^n). sat16(x) clamps x to -32,768 to 32,767.
+round16(x) = sat16((x + 2^15) >>> 16). A complex value has a real part I and an
+imaginary part Q.
+
+4.1 Window and twiddles
+-----------------------
+
+The window is a periodic Hann window in 16 unsigned bits:
+win[n] = min(65,535, round(65,536 x 0.5 x (1 - cos(2 pi n / 64)))), for n = 0
+to 63, with round to nearest and ties away from zero.
+
+The twiddle W64^k, k = 0 to 63, is the complex value
+(round(16,384 x cos(2 pi k / 64)), round(-16,384 x sin(2 pi k / 64))) in 16
+signed bits with 14 fraction bits, rounded to nearest with ties away from zero.
+
+4.2 Doppler FFT
+---------------
+
+Stage 0 first windows each point of pulse index p:
+x' = (x x win[p] + 2^15) >>> 16 for I and Q separately (never overflows).
+Other stages take the stored points unchanged.
+
+The butterfly forms the 4-point DFT of its points a0 to a3 (18-bit results,
+exact):
+
+* X0 = a0 + a1 + a2 + a3
+* X1 = a0 - j a1 - a2 + j a3
+* X2 = a0 - a1 + a2 - a3
+* X3 = a0 + j a1 - a2 - j a3
+
+where j (I, Q) = (-Q, I). Output q is then multiplied by the twiddle
+W = W64^e with e = (q x t) in stage 0, e = (4 x q x t) in stage 1 and e = 0 in
+stage 2, and rounded with a scale of 1/4:
+
+* I = round16(X.I x W.I - X.Q x W.Q)
+* Q = round16(X.I x W.Q + X.Q x W.I)
+
+W64^0 is (16,384, 0), so an output without twiddle is sat16((4 X + 2^15) >>> 16)
+of the same formula. The total scale of the pass is the window's and 1/64.
+
+4.3 Magnitude and CA-CFAR
+-------------------------
+
+The magnitude of a sample is m = max(|I|, |Q|) + (min(|I|, |Q|) >>> 1), in 16
+unsigned bits (|-32,768| is 32,768). The cell magnitude M(d, r) is the sum of
+the four antennas' magnitudes, clamped to 131,071 (17 bits).
+
+The CA-CFAR runs along range within a Doppler row, with T = 1 << TRAIN_LOG2
+training cells and G = GUARD guard cells on each side. The lagging window is
+r - G - T to r - G - 1, and the leading window r + G + 1 to r + G + T. A window
+fits when all its cells lie in 0 to 63. The noise sum S is the sum of both
+windows' magnitudes when both fit, twice the leading window's sum when only it
+fits, and twice the lagging window's sum when only it fits. Since
+G + T is at most 15, at least one window always fits. The cell's CFAR hit is
+(M << (5 + TRAIN_LOG2)) > SCALE x S, which is M > (SCALE / 16) x S / (2T).
+
+4.4 Local maximum and detection order
+-------------------------------------
+
+The detector scans Doppler rows 63, 0, 1, ..., 63, 0 and range bins 0 to 63
+within a row. A cell (d, r) is a detection when its CFAR hit is set and it
+beats each of its 8 neighbours (d + dd mod 64, r + dr), dd and dr in -1, 0, 1.
+It beats a neighbour when its magnitude is greater, or equal with the neighbour
+at a later offset, that is dd = 1, or dd = 0 and dr = 1. A range neighbour
+outside 0 to 63 has magnitude 0. Comparisons use the full 17-bit magnitude.
+
+Detections are numbered in order of d from 0 to 63 and, within a row, of r.
+The first 64 form the detection list, and a 65th or later sets the overflow
+flag and is dropped.
+
+4.5 Beamformer
+--------------
+
+For each detection (d, r), the beamformer takes the four samples x_a of
+Doppler bin d (at p = digit-reverse-4(d)) and calibrates them with CALa = c:
+
+* y.I = sat16((x.I x c.I - x.Q x c.Q + 2^13) >>> 14)
+* y.Q = sat16((x.I x c.Q + x.Q x c.I + 2^13) >>> 14)
+
+For k = 0 to 7 it pre-twiddles z_a = y_a x W32^(a x k), where W32^n = W64^(2n),
+with each part formed as (sum of products + 2^13) >>> 14 without saturation,
+and forms the 4-point DFT of z_0 to z_3 as in section 4.2 (Zq, exact). Beam
+m = k + 8q is Zq, and its power is P(m) = Zq.I^2 + Zq.Q^2 (38 bits). The
+detection's beam is the m of largest power, the lowest m on a tie. The angle
+of beam m is m read as a signed 5-bit number (-16 to 15).
+
+4.6 Detection list entry
+------------------------
+
+Each entry of the detection list is 64 bits, as below.
+
+=========  =====  =================================
+Bits       Width  Content
+=========  =====  =================================
+[5:0]      6      range bin r
+[11:6]     6      Doppler bin d
+[28:12]    17     magnitude M
+[33:29]    5      beam m
+[63:34]    30     power P(m)[37:8]
+=========  =====  =================================
+
+4.7 Tracker
+-----------
+
+The tracker holds 16 tracks. A track has a state (free, tentative,
+confirmed), range R (12 bits unsigned, 6 fraction bits), range rate V (12 bits
+signed), Doppler bin D (6 bits), angle A (11 bits signed, 6 fraction bits),
+angle rate U (11 bits signed), a hit count and a miss count (3 bits each). A
+detection's measured range is r << 6, and its angle is its beam angle << 6.
+
+A frame's update runs in four steps.
+
+1. Prediction. Every track that is not free predicts R' = clamp(R + V, 0,
+   4,095) and A' = clamp(A + U, -1,024, 1,023).
+2. Association. Detections are taken in list order. A detection is in the gate
+   of a track that is not free when |(r << 6) - R'| <= RANGE << 6,
+   dd <= DOPPLER and |(angle << 6) - A'| <= ANGLE << 6, where dd is the
+   circular distance min(|d - D|, 64 - |d - D|). Its distance to the track is
+   |(r << 6) - R'| + |(angle << 6) - A'| + (dd << 6). It takes the gated track
+   of least distance that no earlier detection has taken, the lower track index
+   on a tie. A detection with no such track is left unassociated.
+3. Update. A track that took detection (r, d, angle), with residuals
+   er = (r << 6) - R' and ea = (angle << 6) - A', becomes
+   R = clamp(R' + ((ALPHA x er) >>> 8), 0, 4,095),
+   V = clamp(V + ((BETA x er) >>> 8), -2,048, 2,047),
+   A = clamp(A' + ((ALPHA x ea) >>> 8), -1,024, 1,023),
+   U = clamp(U + ((BETA x ea) >>> 8), -1,024, 1,023), D = d, the hit count
+   rises by one (saturating at 7) and the miss count is cleared. A tentative
+   track whose hit count is then at least CONFIRM becomes confirmed. A track
+   that is not free and took no detection coasts: R = R', A = A', and the miss
+   count rises by one (saturating at 7); it is freed when the miss count is then
+   at least MISSES.
+4. New tracks. Unassociated detections, in list order, each start a tentative
+   track in the free slot of lowest index (slots freed in step 3 included),
+   with R = r << 6, A = angle << 6, V = U = 0, D = d, one hit and no miss. A
+   new track is tentative whatever CONFIRM is. A detection that finds no free
+   slot is dropped and counted.
+
+Every track is free after rst_core_n.
