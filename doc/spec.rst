@@ -259,3 +259,160 @@ A frame's update runs in four steps.
    slot is dropped and counted.
 
 Every track is free after rst_core_n.
+
+5 Units
+=======
+
+The block is one flat level. Its units are listed below with the cell counts
+planned for four engines. Measured counts are kept in the runs record.
+
+================  ================  ================================================  =========  ======
+Instance          Module            Function                                          Memories   Cells
+================  ================  ================================================  =========  ======
+u_ingest          rcp_ingest        receiver interface, FIFO of 8 words, markers                 2,000
+u_cube            rcp_cube          16 bank slices, read and write crossbars          16 x 1P    14,000
+                                                                                      512x64
+u_fft_ctrl        rcp_fft_ctrl      butterfly schedule, addresses, ROM indexes                   1,000
+u_eng_0 to 3      rcp_fft_engine    window, radix-4 butterfly, twiddle, scaling                  18,000
+                                                                                                 each
+u_det             rcp_detector      magnitude, CA-CFAR, 3x3 local maximum             2 x 2P     5,000
+                                                                                      512x16
+u_bf              rcp_beamformer    32-beam angle search                                         6,000
+u_dlist           rcp_det_list      detection list and beamformer queue               1 x 1P     500
+                                                                                      64x64
+u_trk             rcp_tracker       16 tracks, association, alpha-beta update                    8,000
+u_rpt             rcp_report        report beats, irq_frame, debug readback                      1,000
+u_ring            rcp_ring          ring node, handshake, register file                          1,500
+u_seq             rcp_sequencer     frame phases, clock-gate enables                             500
+================  ================  ================================================  =========  ======
+
+SRAMs, clock gates (sg13g2_slgcp_1) and synchronizers sit behind wrappers. The
+SRAMs' A_DLY and B_DLY pins are tied to 1 and their BIST ports are tied off.
+
+6 Throughput
+============
+
+The budget below is for four engines and the latest case that can occur. Two
+adjacent Doppler rows hold at most 32 strict 3x3 maxima, so the worst case is
+32 detections on alternate range bins in each of Doppler rows 61 and 63.
+
+==========================================  =======  =======
+Phase                                       Cycles   Limit
+==========================================  =======  =======
+Doppler pass, 3 x 16 x 64 issues plus L     3,085    4,096
+Detector scan, 66 x 64 cells plus pipeline  4,264
+Detector stalls for beamformer reads        64
+Beamformer tail after the scan, bound       384
+Tracker tail after the last detection       100
+Report, 17 beats with rpt_ready high        25
+Rest of the frame                           4,837    4,900
+==========================================  =======  =======
+
+The testbench prints FIGURE doppler_cycles (the header's count) and FIGURE
+rest_cycles (clk_core cycles from the frame's last receiver beat to irq_frame,
+less the Doppler count) for every frame. The rest count therefore also holds
+the FIFO crossing of the last beat.
+
+7 Clocks, resets and modes
+==========================
+
+The clocks are listed below. The SDC names each clock after its port.
+
+==========  ===================  ======================  ============================================
+Clock       Source               Frequency               Notes
+==========  ===================  ======================  ============================================
+clk_core    host subsystem,      120 MHz (A),            insertion delay at most 3.0 ns at the slow
+            north                125 MHz (B)             corner, balanced with the host subsystem
+clk_rx      receiver, south      62.4 MHz                asynchronous to clk_core
+clk_ring    host subsystem,      20 MHz                  asynchronous to clk_core
+            north
+==========  ===================  ======================  ============================================
+
+Each engine, the beamformer and the tracker have a clock gate, enabled by the
+sequencer and forced on by scan_en. The receiver crossing is an asynchronous
+FIFO of 8 words with Gray pointers. The ring crossing is a request toggle
+through a synchronizer with its data held stable, and the answer returns the
+same way. Every crossing is bounded by set_max_delay of at most 8.0 ns with
+set_false_path -hold.
+
+Each domain's own reset is asserted asynchronously and released through a
+synchronizer that test_mode bypasses. A reset of another domain reaches the
+logic it clears as a synchronized level, on synchronous logic only. Either
+rst_rx_n or rst_core_n resets both halves of the ingest FIFO, and either
+rst_ring_n or rst_core_n both halves of the ring handshake. What each reset
+does and its minimum length are given in the interface document, section 6.
+
+The modes are func (clk_core at 120 MHz in A's configuration and 125 MHz in
+B's) and shift (all three clock ports at 25 MHz in phase, with scan_en and
+test_mode at 1). In func, scan_en and test_mode are 0.
+
+8 Floorplan
+===========
+
+The outline is a 5:1 rectangle with its long edges north and south. Its core
+is (synthesized cell area before scan + 2.629 mm2 of SRAM) / 0.58, and the die
+is at most 7.0 mm2, with a core margin of about 10 um. The outline computed
+from the first synthesis is kept in the runs record.
+
+* An SRAM's signal pins lie on its bottom edge. The north strip holds 7 banks
+  at R0, pins facing south into the channel, and the south strip 7 banks at
+  MX, pins facing north. The last two banks lie flat (784 x 191 um) in the
+  channel at its west and east ends, halfway up. Banks with r[0] = 0 are north
+  and west, the others south and east.
+* Each strip has a pin corridor of about 100 um after its third bank from one
+  end, about 500 um off the middle. The north corridor is west of the middle
+  and the south one east of it.
+* Bank slices sit at their banks' pins. The long-axis buses (about 1,100 wires
+  on each side of the middle) run in two bands along the strips on Metal3 and
+  Metal5.
+* The engines and u_fft_ctrl are in the middle of the channel. The detector
+  and its row buffers are west of them, the beamformer and the detection list
+  east. The tracker, report unit and ring node are at the north corridor, the
+  ingest at the south corridor.
+* Pins are on Metal2 or Metal4 in the corridors. The east and west edges have
+  none.
+* The grid has Metal1 rails, Metal5 horizontal stripes (crossing the SRAMs'
+  Metal4 supply pins) and TopMetal1 vertical stripes over the whole height,
+  which are the block's supply pins. Nothing is drawn on TopMetal2. Static IR
+  drop is at most 3% per rail.
+* clk_core's pin sits in the gap between north banks nearest the middle of the
+  edge, and its trunk is a double-width Metal5 wire along the middle of the
+  channel. The farthest sink is about 4.3 mm of wire from the pin, about
+  1.8 ns of the 3.0 ns insertion budget on Metal5.
+* Placement density in the engines and the tracker stays at or below 65%, to
+  leave room for resizing in revision B.
+
+9 Timing budgets
+================
+
+The SRAM's clock to A_DOUT is 6.5 ns at the slow corner, 6.84 ns with the 5%
+late derate. At 8.0 ns, after 0.24 ns of uncertainty and 0.32 ns of scan-flop
+setup, about 0.6 ns remains for the wire into the slice's read register (about
+1.0 ns at 8.333 ns), so that register sits within 100 um of the SRAM pins. The
+read crossbar has a full cycle for its selection and up to about 4 mm of
+repeated wire. The SRAM inputs need 0.85 to 1.09 ns of hold at the slow
+corner. The SRAM clock pins are clocked about 0.5 ns ahead of the slice
+registers, and the rest is repaired with a 0.1 ns margin, for which up to 2,400
+delay cells are budgeted in u_cube.
+
+The port budgets count from the mean clock arrival at the registers, as listed
+below.
+
+===============================================  ==========  ==================
+Ports                                            Clock       Budget in func
+===============================================  ==========  ==================
+rx_data, rx_valid, rx_sop, rx_sof, rx_ready      clk_rx      7.2 ns in and out
+rpt_data, rpt_valid, rpt_ready, irq_frame        clk_core    3.6 ns in and out
+ring_in, ring_out                                clk_ring    25 ns in and out
+scan_in, scan_out, scan_en, test_mode            all         10 ns in shift
+===============================================  ==========  ==================
+
+Every input is driven by sg13g2_buf_4 and every output loads 20 fF.
+
+10 Test
+=======
+
+Scan has 8 chains, balanced by flop count within 5%, stitched by location
+after global placement. Lockup latches (sg13g2_dllrq_1) join chains across
+clock domains. No chain ends on a synchronizer's first stage. The SRAMs are not
+on the chains.

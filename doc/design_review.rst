@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings and their cover
+.. ----------------------------------------------------------------------------
+
+==================================================
+Range-Doppler-angle cube processor: design review
+==================================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below states the failing case, its severity, the fix taken into
+the specification, and the testbench run or flow run that covers it. Testbench
+runs are named by their plusargs (for example test=resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ingest FIFO was reset from one side only. With both Gray pointers at
+       5, rst_rx_n alone changes three pointer bits at once and the core side
+       reads up to 31 stale words. With 15 words queued, rst_core_n alone left
+       rx_ready high and later beats overwrote the queue.
+     - high
+     - Either reset clears both halves of the FIFO. rx_ready stays low until
+       both halves are out of reset, the frame in ingest is dropped, and
+       ingest restarts at the next rx_sof. Minimum reset lengths cover three
+       cycles of the slowest clock cleared.
+     - test=resets (each reset alone with words queued and mid-frame, at the
+       minimum length, in each cycle of a word's crossing, first beat after
+       release); the random-start reset run
+   * - R2
+     - The ring handshake was reset from one side only. After an odd number
+       of accesses, rst_core_n alone cleared the core's toggle and a held
+       write ran again after release. rst_ring_n alone started an access that
+       nobody sent, and a packet that arrived during rst_core_n ran later.
+     - high
+     - Either reset clears both halves of the handshake. While the core half
+       is in reset the node answers with status 2'b10 and runs nothing.
+     - test=resets, test=ring (a packet during rst_core_n, each reset in
+       mid-handshake, every register read back, a packet right after release)
+   * - R3
+     - About 10,000 flops and 100,000 other cells need 1.45 to 1.6 mm2 of
+       cells, which puts the core at 58% over the 7.0 mm2 limit.
+     - high
+     - The FIFO is cut to 8 words and the die stays at 7.0 mm2. A starting
+       utilization above 58% is a listed miss with its figure.
+     - the first synthesis report by unit and the outline computation in the
+       runs record
+   * - R4
+     - The debug cube readback was overwritten by the next frame, because
+       rx_ready rose at the beamformer's last read, and the readback and
+       ingest could meet on one single-port bank.
+     - medium
+     - The readback is armed before the frame, and the store is released only
+       after the readback's last cube read.
+     - test=readback (cube readback while the next frame is offered at full
+       rate)
+   * - R5
+     - The detector holds the read lane of its row's digit sum in every cycle,
+       so a beamformer read of that digit sum could wait 64 cycles or take the
+       detector's word.
+     - medium
+     - A lane carries one bank a cycle. A beamformer read on the detector's
+       lane holds the detector for one cycle, at most 64 cycles a frame.
+     - assertion in the cube store that no lane carries two banks in a cycle,
+       active in every run; test=worst
+   * - R6
+     - Two tentative tracks at range 20 and 22 both took one detection at 21
+       and were both confirmed, so one target was reported twice.
+     - medium
+     - Association is exclusive: detections in list order each take the
+       nearest gated track that no earlier detection took, ties to the lower
+       index. The model follows the same rule.
+     - test=tracks (two tracks and one detection in both gates); the model
+       comparison in every run
+   * - R7
+     - Three engines were rejected although the requirements accept 2 to 4.
+     - medium
+     - Three engines are accepted. Engine 2 writes half words under the bit
+       mask, and the pass takes two rounds as with two engines.
+     - short benches with 2 and 3 engines in continuous integration
+   * - R8
+     - The strip arrangement did not fit. Pins lie on the bottom edge, so the
+       north strip must be R0 and the south strip MX. A corridor in the middle
+       leaves room for only 6 banks a strip, and standing end banks (784 um)
+       do not fit the 780 um channel.
+     - medium
+     - North strip R0, south strip MX, corridors after the third bank about
+       500 um off the middle on opposite sides, end banks lying flat.
+     - the placed-floorplan check in continuous integration
+   * - R9
+     - With the 5% derate and scan-flop setup only about 0.6 ns remains for
+       the SRAM read at 8.0 ns, and the SRAM inputs need 0.85 to 1.09 ns of
+       hold at the slow corner, so about 1,200 inputs need delay cells.
+     - medium
+     - The SRAM clock pins are clocked about 0.5 ns early, and up to 2,400
+       hold cells are budgeted in the cube store.
+     - routed slack of the SRAM read stage at 8.333 and 8.0 ns; hold cell
+       count in the runs record (not yet routed)
+   * - R10
+     - With the corridor off the middle the farthest sink is about 4.3 mm of
+       wire, and a Metal3 trunk takes 2.85 to 3.05 ns with the derate, at or
+       over the 3.0 ns limit.
+     - medium
+     - clk_core's pin in the gap nearest the middle and a double-width Metal5
+       trunk (about 1.8 ns).
+     - insertion-delay measurement after the clock tree (not yet built)
+   * - R11
+     - The worst case of 64 detections in the last two rows cannot occur,
+       because two adjacent rows hold at most 32 strict 3x3 maxima.
+     - low
+     - The worst case is 32 detections in each of Doppler rows 61 and 63, and
+       the throughput table keeps 384 cycles of beamformer tail as a bound.
+     - test=worst, FIGURE rest_cycles
+   * - R12
+     - A foreign reset applied on asynchronous clear pins clears flops that
+       feed running logic. A write enable that collapses at a clk_core edge
+       can leave a register half loaded (0x0F written as 0x10 reads 0x1F), and
+       rst_core_n can drop rx_ready at any phase of clk_rx.
+     - high
+     - A reset from another domain is applied as a synchronized level on
+       synchronous logic only, never on an asynchronous clear. Pointers and
+       toggles are delayed one stage more than that level, so the far side is
+       cleared before it can read reset values as a transfer.
+     - test=resets (resets in each cycle of a crossing transfer, registers
+       read back); the crossing check of the final netlist (not yet run)
+   * - R13
+     - With 15 magnitude bits, two strong on-axis targets of 40,000 and 60,000
+       both saturate at 32,767, and the tie rule then reports the wrong range
+       bin.
+     - medium
+     - The magnitude keeps 17 bits through the CA-CFAR and the 3x3
+       comparison. The row buffers hold the two upper bits of each entry in
+       flops beside the SRAM.
+     - test=worst (a directed scene with those two targets)
