@@ -56,7 +56,6 @@ module rcp_cube #(
   logic [1:0]        rb_sum;
   logic [15:0]       bank_read;
   logic [15:0]       bank_write;
-  logic [15:0]       bank_ingest;
   logic [15:0][8:0]  bank_address;
   logic [15:0][63:0] bank_data;
   logic [15:0][1:0]  bank_half;
@@ -97,12 +96,13 @@ module rcp_cube #(
     .rb_sum       (rb_sum),
     .bank_read    (bank_read),
     .bank_write   (bank_write),
-    .bank_ingest  (bank_ingest),
     .bank_address (bank_address)
   );
 
   rcp_xbar_write u_xbar_write (
-    .bank_ingest (bank_ingest),
+    .in_valid    (in_valid),
+    .in_g        (in_g),
+    .in_half     (in_r[0]),
     .in_data     (in_data),
     .fw_sum      (fw_sum),
     .fw_half     (fw_half),

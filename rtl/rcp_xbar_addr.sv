@@ -37,7 +37,6 @@ module rcp_xbar_addr (
 
   output logic [15:0]      bank_read,
   output logic [15:0]      bank_write,
-  output logic [15:0]      bank_ingest,
   output logic [15:0][8:0] bank_address
 );
 
@@ -86,7 +85,8 @@ module rcp_xbar_addr (
     assign hit_ingest[b]    = in_valid && (in_g == PAIR) && (in_r[0] == HALF) && (in_sum == SUM);
     assign hit_fft_write[b] = fw_valid && (|fw_half[PAIR]) && (fw_r[0] == HALF);
     assign hit_fft_read[b]  = fr_valid && fr_pairs[PAIR] && (fr_r[0] == HALF);
-    assign hit_reader_a[b]  = ra_take && (ra_r[0] == HALF) && (ra_sum == SUM);
+    // the same decision as ra_ready, taken per digit sum to keep it off this path
+    assign hit_reader_a[b]  = ra_valid && (ra_r[0] == HALF) && (ra_sum == SUM) && !(rb_valid && (rb_sum == SUM));
     assign hit_reader_b[b]  = rb_valid && (rb_r[0] == HALF) && (rb_sum == SUM);
 
     assign bank_address[b] = ({9{hit_ingest[b]}}    & {in_r[5:1], in_p[5:2]})
@@ -105,7 +105,6 @@ module rcp_xbar_addr (
     end
   end
 
-  assign bank_ingest = hit_ingest;
   assign bank_write  = hit_ingest | hit_fft_write;
   assign bank_read   = hit_fft_read | hit_reader_a | hit_reader_b;
 

@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module rcp_xbar_write (
-  input  logic [15:0]           bank_ingest,
+  input  logic                  in_valid,
+  input  logic                  in_g,
+  input  logic                  in_half,
   input  logic [63:0]           in_data,
 
   input  logic [1:0]            fw_sum,
@@ -15,16 +17,20 @@ module rcp_xbar_write (
 );
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
+    localparam logic       HALF = 1'(b / 8);
     localparam logic       PAIR = 1'((b / 4) % 2);
     localparam logic [1:0] SUM  = 2'(b % 4);
 
+    logic       ingest;
     logic [1:0] point;
 
-    assign point = SUM - fw_sum;
+    // The ingest word goes to the four banks of its pair and half, without the
+    // digit sum on the select, and the other banks keep the quiet FFT results.
+    assign ingest = in_valid && (in_g == PAIR) && (in_half == HALF);
+    assign point  = SUM - fw_sum;
 
-    // a bank that ingest does not write keeps the quiet FFT result bus
-    assign bank_data[b] = bank_ingest[b] ? in_data : fw_data[PAIR][point];
-    assign bank_half[b] = bank_ingest[b] ? 2'b11 : fw_half[PAIR];
+    assign bank_data[b] = ingest ? in_data : fw_data[PAIR][point];
+    assign bank_half[b] = ingest ? 2'b11 : fw_half[PAIR];
   end
 
 endmodule
