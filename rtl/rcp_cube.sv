@@ -102,7 +102,7 @@ module rcp_cube #(
   rcp_xbar_write u_xbar_write (
     .in_valid    (in_valid),
     .in_g        (in_g),
-    .in_half     (in_r[0]),
+    .in_odd      (in_r[0]),
     .in_data     (in_data),
     .fw_sum      (fw_sum),
     .fw_half     (fw_half),

@@ -70,7 +70,7 @@ module rcp_xbar_addr (
   // ----------------------------------------------------------------------------
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    localparam logic       HALF = 1'(b / 8);
+    localparam logic       ODD = 1'(b / 8);
     localparam logic       PAIR = 1'((b / 4) % 2);
     localparam logic [1:0] SUM  = 2'(b % 4);
 
@@ -82,12 +82,12 @@ module rcp_xbar_addr (
     assign read_point  = SUM - fr_sum;
     assign write_point = SUM - fw_sum;
 
-    assign hit_ingest[b]    = in_valid && (in_g == PAIR) && (in_r[0] == HALF) && (in_sum == SUM);
-    assign hit_fft_write[b] = fw_valid && (|fw_half[PAIR]) && (fw_r[0] == HALF);
-    assign hit_fft_read[b]  = fr_valid && fr_pairs[PAIR] && (fr_r[0] == HALF);
+    assign hit_ingest[b]    = in_valid && (in_g == PAIR) && (in_r[0] == ODD) && (in_sum == SUM);
+    assign hit_fft_write[b] = fw_valid && (|fw_half[PAIR]) && (fw_r[0] == ODD);
+    assign hit_fft_read[b]  = fr_valid && fr_pairs[PAIR] && (fr_r[0] == ODD);
     // the same decision as ra_ready, taken per digit sum to keep it off this path
-    assign hit_reader_a[b]  = ra_valid && (ra_r[0] == HALF) && (ra_sum == SUM) && !(rb_valid && (rb_sum == SUM));
-    assign hit_reader_b[b]  = rb_valid && (rb_r[0] == HALF) && (rb_sum == SUM);
+    assign hit_reader_a[b]  = ra_valid && (ra_r[0] == ODD) && (ra_sum == SUM) && !(rb_valid && (rb_sum == SUM));
+    assign hit_reader_b[b]  = rb_valid && (rb_r[0] == ODD) && (rb_sum == SUM);
 
     assign bank_address[b] = ({9{hit_ingest[b]}}    & {in_r[5:1], in_p[5:2]})
                            | ({9{hit_fft_write[b]}} & {fw_r[5:1], fw_p[write_point][5:2]})

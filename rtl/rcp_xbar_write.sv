@@ -5,7 +5,7 @@
 module rcp_xbar_write (
   input  logic                  in_valid,
   input  logic                  in_g,
-  input  logic                  in_half,
+  input  logic                  in_odd,
   input  logic [63:0]           in_data,
 
   input  logic [1:0]            fw_sum,
@@ -17,16 +17,16 @@ module rcp_xbar_write (
 );
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    localparam logic       HALF = 1'(b / 8);
+    localparam logic       ODD = 1'(b / 8);
     localparam logic       PAIR = 1'((b / 4) % 2);
     localparam logic [1:0] SUM  = 2'(b % 4);
 
     logic       ingest;
     logic [1:0] point;
 
-    // The ingest word goes to the four banks of its pair and half, without the
-    // digit sum on the select, and the other banks keep the quiet FFT results.
-    assign ingest = in_valid && (in_g == PAIR) && (in_half == HALF);
+    // The ingest word goes to the four banks of its pair and range parity, so
+    // that the digit sum stays off the select. Other banks keep the FFT results.
+    assign ingest = in_valid && (in_g == PAIR) && (in_odd == ODD);
     assign point  = SUM - fw_sum;
 
     assign bank_data[b] = ingest ? in_data : fw_data[PAIR][point];
