@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off of rcp
+# ----------------------------------------------------------------------------
+SHELL   := /bin/bash
+CONFIG  := signoff/rcp.toml
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+include tools/sim.mk
+
+.PHONY: ci bench mutants coverage model-check engine-benches signoff eqcheck
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench model-check engine-benches place check-floorplan early eqcheck
+
+# ----------------------------------------------------------------------------
+# Function: sign-off's bench on the RTL, mutants, coverage
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j 8 --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j 8 --only coverage --out build/signoff/coverage
+
+# ----------------------------------------------------------------------------
+# Reference model checks against exact arithmetic
+# ----------------------------------------------------------------------------
+
+MODEL_CHECK_FILES = model/rcp_model_pkg.sv model/rcp_model_check_tb.sv
+
+model-check:
+	$(call SIM_RUN,rcp_model_check_tb,$(SIM_DIR)/model_check.log,$(MODEL_CHECK_FILES))
+
+# ----------------------------------------------------------------------------
+# Two and three engines: short benches
+# ----------------------------------------------------------------------------
+
+ENGINE_BENCH_FILES = $(KIT_MODELS) $(RTL_FILES) model/rcp_model_pkg.sv tb/rcp_bench.sv tb/rcp_neng_tb.sv
+
+engine-benches:
+	$(call SIM_RUN,rcp_neng_tb,$(SIM_DIR)/engines_2.log,$(ENGINE_BENCH_FILES) -G N_ENG=2 +test=workload +frames=1)
+	$(call SIM_RUN,rcp_neng_tb,$(SIM_DIR)/engines_3.log,$(ENGINE_BENCH_FILES) -G N_ENG=3 +test=workload +frames=1)
+
+# ----------------------------------------------------------------------------
+# Sign-off: every check
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j 8
