@@ -6,7 +6,7 @@ module rcp_det_magnitude (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
-  input  logic             in_real,
+  input  logic             in_flush,
   input  logic [1:0][63:0] in_data,
   output logic             out_valid,
   output logic [16:0]      out_mag
@@ -21,7 +21,7 @@ module rcp_det_magnitude (
   logic [3:0][15:0] larger;
   logic [3:0][14:0] half_smaller;
   logic             stage1_valid;
-  logic             stage1_real;
+  logic             stage1_flush;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -47,10 +47,10 @@ module rcp_det_magnitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-      stage1_real  <= 1'b0;
+      stage1_flush <= 1'b0;
     end else begin
       stage1_valid <= in_valid;
-      stage1_real  <= in_real;
+      stage1_flush <= in_flush;
     end
   end
 
@@ -69,7 +69,7 @@ module rcp_det_magnitude (
 
   // Flush cells carry no data and enter the CFAR as zero
   always_ff @(posedge clk) begin
-    if (!stage1_real)
+    if (stage1_flush)
       out_mag <= '0;
     else if (mag_sum[17])
       out_mag <= '1;

@@ -132,7 +132,7 @@ module rcp_detector (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (read_pending[3] || flush_pending[3]),
-    .in_real   (read_pending[3]),
+    .in_flush  (flush_pending[3]),
     .in_data   (ra_data),
     .out_valid (mag_valid),
     .out_mag   (mag)
