@@ -28,15 +28,39 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 # Equivalence: gatesyn's reference of the RTL against the netlist, by eqcheck
 # ----------------------------------------------------------------------------
 
-EQ_DIR = build/rcp/eq
 
-# EQUIV ARGS: design description; runs in the real folder, inputs one below
+# EQUIV ARGS: design description, netlist folder. eqcheck refuses inputs in
+# its working folder and paths through links, so it runs in the real folder
+# with its inputs one below.
+STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+EQ_DIR       = $(2)/eq
+comma       := ,
+space       := $(subst ,, )
 define EQUIV_CMD
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top rcp --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --remove-port 'scan_out*' -o $(EQ_DIR)/in/ref.v $$(python3 flow/rtl_files.py $(1))
-	cp build/rcp/synth.v $(EQ_DIR)/in/net.v
-	cp -r build/rcp/stages $(EQ_DIR)/in/stages
-	python3 tools/eq_job.py $(EQ_DIR)/job.yaml
+	gatesyn ref --top rcp $(addprefix --lib ,$(STDCELL_SLOW) $(SRAM_SLOW)) -o $(EQ_DIR)/in/ref.v \
+	  --findings $(EQ_DIR)/in/ref.findings $$(python3 flow/rtl_files.py $(1)) > $(EQ_DIR)/ref.log 2>&1
+	cp $(2)/synth.v $(EQ_DIR)/in/net.v
+	cp -r $(2)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'rcp'" \
+	  "verilog_design2_top: 'rcp'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_SLOW) $(SRAM_SLOW),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_rx', 'clk_ring']" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 3000" \
+	  "threads: $(NUM_CORES)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 endef
