@@ -67,7 +67,7 @@ export IO_PLACER_H          = Metal3
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY     = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

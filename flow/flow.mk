@@ -85,3 +85,11 @@ early: $(OUT)/placed.def
 
 picture: $(OUT)/placed.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized netlist to the RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: eqcheck
+eqcheck: $(OUT)/synth.v
+	$(call EQUIV_CMD,$(DESIGN_JSON),$(OUT))

@@ -15,6 +15,7 @@ set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set middle  [expr {($core_lx + $core_ux) / 2.0}]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 
 # ----------------------------------------------------------------------------
@@ -27,8 +28,10 @@ set middle  [expr {($core_lx + $core_ux) / 2.0}]
 set bank_gap        20.0
 set corridor_width  100.0
 set halo            12.0
-# Row buffers of the detector stand this far east of the west end bank
-set row_buffer_gap  60.0
+# Row buffers of the detector stand this far east of the west end bank, and
+# this far apart, pin edge to pin edge
+set row_buffer_gap   60.0
+set row_buffer_pitch 80.0
 
 # ----------------------------------------------------------------------------
 # SRAMs by master and name
@@ -119,16 +122,18 @@ place_sram [dict get $banks 7]  $core_lx [expr {$channel_y - $bank_height / 2.0}
 place_sram [dict get $banks 15] [expr {$core_ux - $bank_width}] [expr {$channel_y - $bank_height / 2.0}] R0 $halo
 
 # ----------------------------------------------------------------------------
-# Detector row buffers west, detection list east, halfway up
+# Detector row buffers west, detection list east
 # ----------------------------------------------------------------------------
 
+# The two row buffers stand one above the other beside the west end bank,
+# pins facing each other across the detector's window logic.
 set x [expr {$core_lx + $bank_width + $row_buffer_gap}]
-foreach inst $row_buffers {
-  place_sram $inst $x [expr {$channel_y - [sram_height $inst] / 2.0}] R0 $halo
-  set x [expr {$x + [sram_width $inst] + $bank_gap}]
-}
+set lower [lindex $row_buffers 0]
+set upper [lindex $row_buffers 1]
+place_sram $lower $x [expr {$channel_y - $row_buffer_pitch / 2.0 - [sram_height $lower]}] MX $halo
+place_sram $upper $x [expr {$channel_y + $row_buffer_pitch / 2.0}] R0 $halo
 
-# The detection list mirrors the row buffers about the middle
+# The detection list lies on the east end bank's pin-free edge, pins north
 set list_inst [lindex $det_list 0]
-set x [expr {$core_ux - $bank_width - $row_buffer_gap - [sram_width $list_inst]}]
-place_sram $list_inst $x [expr {$channel_y - [sram_height $list_inst] / 2.0}] R0 $halo
+set y [expr {$channel_y + $bank_height / 2.0 + 2 * $halo + $row_height}]
+place_sram $list_inst [expr {$core_ux - [sram_width $list_inst]}] $y MX $halo

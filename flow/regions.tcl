@@ -11,7 +11,7 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 
 # Share of a region that its unit's cells fill, below the placement density
-set fill 0.52
+set fill 0.50
 # Bank slices keep a band of the channel along each strip to themselves
 set band [expr {round(100.0 * $dbu)}]
 # Height of the regions at the pin corridors
