@@ -71,6 +71,7 @@ $(OUT)/placed.def: $(STAMPS)/place.hash
 	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(OUT)/placed.odb
 	DB_IN=$(OUT)/placed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
+	DB_IN=$(OUT)/placed.odb REPORT_OUT=$(OUT)/placed_timing_func.rpt $(PNR_SCRIPT) flow/report_timing.tcl > $(OUT)/placed_timing.log
 
 # ----------------------------------------------------------------------------
 # Checks and picture
@@ -78,13 +79,15 @@ $(OUT)/placed.def: $(STAMPS)/place.hash
 
 .PHONY: check-floorplan early picture
 check-floorplan: $(OUT)/placed.def
-	$(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_DEF=$(OUT)/placed.def $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 early: $(OUT)/placed.def
 	signoff run signoff/rcp.toml --early $(OUT)/placed.def
 
-picture: $(OUT)/placed.def
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl
+picture: doc/rcp_placed.png
+
+doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
+	python3 flow/picture.py $(OUT)/placed.def $@ 1200
 
 # ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist to the RTL
