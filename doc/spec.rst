@@ -157,8 +157,10 @@ stage 2, and rounded with a scale of 1/4:
 * I = round16(X.I x W.I - X.Q x W.Q)
 * Q = round16(X.I x W.Q + X.Q x W.I)
 
-W64^0 is (16,384, 0), so an output without twiddle is sat16((4 X + 2^15) >>> 16)
-of the same formula. The total scale of the pass is the window's and 1/64.
+W64^0 is (16,384, 0), so an output without twiddle is sat16((X + 2) >>> 2) for
+each part. The total scale of the pass is the window's and 1/64. Because four
+Hann coefficients 16 apart add up to 2, no stage output exceeds about 23,200,
+and the saturation is never reached from stored samples.
 
 4.3 Magnitude and CA-CFAR
 -------------------------
