@@ -26,6 +26,8 @@
     "rtl/rcp_sram_1p64x64.sv",
     "rtl/rcp_sram_2p512x16.sv",
     "rtl/rcp_sync.sv",
+    "rtl/rcp_track_assoc.sv",
+    "rtl/rcp_track_distance.sv",
     "rtl/rcp_tracker.sv",
     "rtl/rcp_twiddle_rom.sv",
     "rtl/rcp_window_rom.sv",
