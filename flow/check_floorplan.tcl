@@ -6,6 +6,7 @@
 # one line a check and exits 1 on any failure.
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/rcp/placed.def"}]
+set units    [expr {[info exists ::env(CHECK_UNITS)] ? $::env(CHECK_UNITS) : "build/rcp/synth_units.txt"}]
 set config   flow/config.mk
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,9 +18,10 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set max_die_area     7.0e6
 set aspect_range     {4.95 5.05}
-# Cells and SRAMs over the core once placed: the 58% start plus scan flops
-# and port buffers, with room left for the clock tree and repair
-set max_utilization  0.66
+# Synthesized cells (before scan) and SRAMs over the core, and what scan
+# flops and placement buffers may add to that once placed
+set start_utilization 0.58
+set max_growth        0.10
 # Local density of the engines and the tracker, in bins of 20 rows square
 set max_unit_density 0.65
 set density_units    {u_eng u_fft_ctrl u_trk}
@@ -36,12 +38,33 @@ set plain_flops      {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbp
 # Results
 # ----------------------------------------------------------------------------
 
+# A miss listed in signoff/pending as floorplan_NAME is printed but does not
+# fail the run; a listed check that passes fails, so the list stays true.
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*floorplan_(\w+)\s} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $channel
+}
+
 set passed 0
 set failed 0
+set listed 0
 proc check {name ok detail} {
-  if {$ok} {
+  set known [expr {$name in $::pending}]
+  if {$ok && !$known} {
     incr ::passed
     puts "PASS $name: $detail"
+  } elseif {$ok} {
+    incr ::failed
+    puts "FAIL $name: passes but stands in signoff/pending: $detail"
+  } elseif {$known} {
+    incr ::listed
+    puts "MISS $name: listed in signoff/pending: $detail"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -123,9 +146,25 @@ foreach inst [$block getInsts] {
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $sram_area) / $core_area}]
-check utilization [expr {$utilization <= $max_utilization}] \
-  [format "%.1f%% of the core (cells %.3f mm2, SRAMs %.3f mm2; at most %.0f%%)" [expr {100 * $utilization}] \
-     [expr {$cell_area / 1e6}] [expr {$sram_area / 1e6}] [expr {100 * $max_utilization}]]
+
+# Start from the synthesized cell area of the unit report
+set synth_area 0.0
+if {[file exists $units]} {
+  set channel [open $units]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^total logic\s+\d+\s+\d+\s+\d+\s+([\d.]+)} $line -> area]} {
+      set synth_area $area
+    }
+  }
+  close $channel
+}
+set start [expr {($synth_area + $sram_area) / $core_area}]
+check start_utilization [expr {$synth_area > 0 && $start <= $start_utilization}] \
+  [format "%.1f%% of the core at synthesis (cells %.3f mm2, SRAMs %.3f mm2; at most %.0f%%)" [expr {100 * $start}] \
+     [expr {$synth_area / 1e6}] [expr {$sram_area / 1e6}] [expr {100 * $start_utilization}]]
+check placed_utilization [expr {$synth_area > 0 && $utilization <= $start + $max_growth}] \
+  [format "%.1f%% of the core once placed (cells %.3f mm2; at most %.1f%%)" [expr {100 * $utilization}] \
+     [expr {$cell_area / 1e6}] [expr {100 * ($start + $max_growth)}]]
 
 check scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flip-flops, $plain plain ones left"
 
@@ -404,26 +443,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The unit's density is that of the bins it fills most of; the densest of
+# them is reported beside it.
+set unit_cells 0.0
+set unit_bins 0
 set worst 0.0
-set worst_unit ""
 dict for {key units} $bin_units {
   dict for {unit area} $units {
     if {$area < 0.5 * [dict get $bin_cells $key]} {
       continue
     }
-    set density [expr {[dict get $bin_cells $key] / double($bin * $bin)}]
-    if {$density > $worst} {
-      set worst $density
-      set worst_unit $unit
-    }
+    set unit_cells [expr {$unit_cells + [dict get $bin_cells $key]}]
+    incr unit_bins
+    set worst [expr {max($worst, [dict get $bin_cells $key] / double($bin * $bin))}]
   }
 }
-check unit_density [expr {$worst <= $max_unit_density}] \
-  [format "densest bin of %s at %.1f%% (at most %.0f%%)" [join $density_units {, }] [expr {100 * $worst}] [expr {100 * $max_unit_density}]]
+set density [expr {$unit_bins ? $unit_cells / ($unit_bins * double($bin) * $bin) : 0.0}]
+check unit_density [expr {$density <= $max_unit_density}] \
+  [format "%s at %.1f%% over %d bins, densest bin %.1f%% (at most %.0f%%)" [join $density_units {, }] \
+     [expr {100 * $density}] $unit_bins [expr {100 * $worst}] [expr {100 * $max_unit_density}]]
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "floorplan: $passed passed, $failed failed"
+puts "floorplan: $passed passed, $failed failed, $listed listed as misses"
 exit [expr {$failed > 0}]

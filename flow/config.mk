@@ -38,8 +38,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline of the runs record: core = (cell area + 2.629 mm2 of SRAM) / 0.58,
-# capped at a 7.0 mm2 die of 5:1, with a core margin of about 10 um
+# Outline: core = (cell area before scan + 2.629 mm2 of SRAM) / 0.58, with
+# a core margin of about 10 um, on a die of at most 7.0 mm2 at 5:1. The first
+# full synthesis gave 1.977 mm2 of cells, for a core of 7.94 mm2, so the die
+# stays at the cap: 5916.00 x 1183.20 um. Its core of 5895.84 x 1160.46 um
+# (12,283 sites by 307 rows) starts at 67.3% utilization.
 export DIE_AREA  = 0 0 5916.00 1183.20
 export CORE_AREA = 10.08 11.34 5905.92 1171.80
 
@@ -50,6 +53,7 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/regions.tcl
 export PDN_TCL             = flow/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = flow/regions_release.tcl
+export POST_RESIZE_TCL       = flow/place_repair.tcl
 
 # Halo of the SRAMs: placement keeps out of it, and the rows are cut there
 export MACRO_PLACE_HALO    = 12 12
@@ -67,7 +71,7 @@ export IO_PLACER_H          = Metal3
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.58
+export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -29,7 +29,7 @@ FORCE:
 
 FLOORPLAN_HOOKS = flow/config.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
-PLACE_HOOKS     = flow/pins.tcl flow/regions_release.tcl
+PLACE_HOOKS     = flow/pins.tcl flow/regions_release.tcl flow/place_repair.tcl
 
 $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/rcp_func.sdc,$(CORE_PERIOD_NS)))
 $(eval $(call content_stamp,floorplan,$(OUT)/synth.v $(FLOORPLAN_HOOKS) constraints/rcp_func.sdc tools/tools.mk,))
@@ -79,7 +79,7 @@ $(OUT)/placed.def: $(STAMPS)/place.hash
 
 .PHONY: check-floorplan early picture
 check-floorplan: $(OUT)/placed.def
-	CHECK_DEF=$(OUT)/placed.def $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_DEF=$(OUT)/placed.def CHECK_UNITS=$(OUT)/synth_units.txt $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 early: $(OUT)/placed.def
 	signoff run signoff/rcp.toml --early $(OUT)/placed.def

@@ -10,50 +10,54 @@ set core  [$block getCoreArea]
 # Figures
 # ----------------------------------------------------------------------------
 
-# Share of a region that its unit's cells fill, below the placement density
-set fill 0.50
-# Bank slices keep a band of the channel along each strip to themselves
-set band [expr {round(100.0 * $dbu)}]
-# Height of the regions at the pin corridors
-set corridor_depth [expr {round(220.0 * $dbu)}]
-# Room between a region and the SRAMs of the channel
-set margin [expr {round(30.0 * $dbu)}]
+# Depth of the bank slices' regions at their banks' pins
+set band [expr {round(30.0 * $dbu)}]
+# Share of the inner channel's height that the corridor regions reach into
+set north_depth 0.45
+set south_depth 0.30
+# Fill of the engines' and the tracker's regions, at most, and of the others
+set max_fill   0.64
+set other_fill 0.70
+# Room between the row buffers and the engines
+set detector_margin [expr {round(30.0 * $dbu)}]
 
-# Units of each region, by the first level of their names
+# Cells of each region, by the start of their names. The crossbars join the
+# engines, whose operand registers the read crossbar holds; the wires to and
+# from the banks take a cycle of their own. Each bank slice has a region of
+# its own at its bank's pins.
 set region_units {
-  engines  {u_eng u_fft_ctrl}
-  detector {u_det}
-  beams    {u_bf u_dlist}
-  north    {u_trk u_rpt u_ring}
-  south    {u_ingest}
+  detector {u_det.*}
+  engines  {g_eng* u_eng* u_fft_ctrl.* u_cube.u_xbar_read.*}
+  beams    {u_bf.* u_dlist.*}
+  north    {u_trk.* u_rpt.* u_ring.*}
+  south    {u_ingest.*}
 }
+
+# Depth kept free of regions on the pin side of an SRAM in the channel, for
+# its slice
+set pin_zone [expr {round(60.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Members and their cell area
 # ----------------------------------------------------------------------------
 
-proc unit_of {name} {
-  set parts [split [string map {\\ {}} $name] ./]
-  set head [lindex $parts 0]
-  if {[string match g_* $head] && [llength $parts] > 1} {
-    set head [lindex $parts 1]
-  }
-  return $head
-}
-
 set members {}
 set cell_area {}
+dict for {region patterns} $region_units {
+  dict set cell_area $region 0.0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set unit [unit_of [$inst getName]]
-  dict for {region units} $region_units {
-    foreach prefix $units {
-      if {[string match ${prefix}* $unit]} {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {region patterns} $region_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
         dict lappend members $region $inst
-        dict incr cell_area $region [expr {[$master getWidth] * [$master getHeight]}]
+        dict set cell_area $region [expr {[dict get $cell_area $region] + double([$master getWidth]) * [$master getHeight]}]
+        break
       }
     }
   }
@@ -68,25 +72,32 @@ set channel_ly [$core yMin]
 set channel_uy [$core yMax]
 set north {}
 set south {}
-set west_limit [$core xMin]
-set east_limit [$core xMax]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set keep_outs {}
+set pin_zones {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  set halo [$inst getHalo]
   set master [[$inst getMaster] getName]
   if {[string match RM_IHPSG13_1P_512x64* $master] && [$box yMin] > $die_y} {
     lappend north [list [$box xMin] [$box xMax]]
-    set channel_uy [expr {min($channel_uy, [$box yMin])}]
+    set channel_uy [expr {min($channel_uy, [$box yMin] - [$halo yMin])}]
   } elseif {[string match RM_IHPSG13_1P_512x64* $master] && [$box yMax] < $die_y} {
     lappend south [list [$box xMin] [$box xMax]]
-    set channel_ly [expr {max($channel_ly, [$box yMax])}]
-  } elseif {[$box xMax] < $middle} {
-    set west_limit [expr {max($west_limit, [$box xMax])}]
+    set channel_ly [expr {max($channel_ly, [$box yMax] + [$halo yMax])}]
   } else {
-    set east_limit [expr {min($east_limit, [$box xMin])}]
+    lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    # End banks: their pin side stays free for their slices
+    if {[string match RM_IHPSG13_1P_512x64* $master]} {
+      if {[$inst getOrient] eq "MX"} {
+        lappend pin_zones [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [$halo yMax] + $pin_zone}]]
+      } else {
+        lappend pin_zones [list [$box xMin] [expr {[$box yMin] - [$halo yMin] - $pin_zone}] [$box xMax] [$box yMin]]
+      }
+    }
   }
 }
 
@@ -106,42 +117,108 @@ proc corridor_centre {banks} {
 }
 
 # ----------------------------------------------------------------------------
-# Boxes
+# Free area of the inner channel
 # ----------------------------------------------------------------------------
 
-proc width_for {area height fill} {
-  return [expr {round(double($area) / $fill / $height)}]
-}
-
-# Inner channel, between the slices' bands
 set inner_ly [expr {$channel_ly + $band}]
 set inner_uy [expr {$channel_uy - $band}]
 set inner_height [expr {$inner_uy - $inner_ly}]
 
+# Cumulative free area in steps of 5 um along x, less the SRAMs in the channel
+set step [expr {round(5.0 * $dbu)}]
+set x0 [$core xMin]
+set columns [expr {([$core xMax] - $x0) / $step}]
+set capacity {}
+set total 0.0
+for {set i 0} {$i < $columns} {incr i} {
+  set left [expr {$x0 + $i * $step}]
+  set free $inner_height
+  foreach keep [concat $keep_outs $pin_zones] {
+    lassign $keep kx0 ky0 kx1 ky1
+    if {$kx0 < $left + $step && $kx1 > $left} {
+      set free [expr {$free - max(0, min($ky1, $inner_uy) - max($ky0, $inner_ly))}]
+    }
+  }
+  set total [expr {$total + double($free) * $step}]
+  lappend capacity $total
+}
+
+# Cumulative free area at x, and the x at which it reaches an area
+proc area_at {x capacity x0 step} {
+  set i [expr {($x - $x0) / $step}]
+  if {$i < 0} {
+    return 0.0
+  }
+  return [lindex $capacity [expr {min($i, [llength $capacity] - 1)}]]
+}
+
+proc x_for {area capacity x0 step} {
+  set i 0
+  foreach value $capacity {
+    if {$value >= $area} {
+      break
+    }
+    incr i
+  }
+  return [expr {$x0 + $i * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Boxes: detector, engines and beamformer west to east
+# ----------------------------------------------------------------------------
+
+# The detector ends just east of its row buffers and starts as far west as
+# its cells need; west of it, round the end bank, go the cells of no region.
+set row_buffers_x1 [$core xMin]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    set row_buffers_x1 [expr {max($row_buffers_x1, [[$inst getBBox] xMax] + [[$inst getHalo] xMax])}]
+  }
+}
+set detector_x1  [expr {$row_buffers_x1 + $detector_margin}]
+set detector_end [area_at $detector_x1 $capacity $x0 $step]
+set detector_x0  [x_for [expr {max(0.0, $detector_end - [dict get $cell_area detector] / $other_fill)}] $capacity $x0 $step]
+
+# The beamformer takes its share at the other regions' fill, and the engines
+# with the corridor regions everything between.
+set engine_x1 [x_for [expr {$total - [dict get $cell_area beams] / $other_fill}] $capacity $x0 $step]
+set middle_area [expr {[dict get $cell_area engines] + [dict get $cell_area north] + [dict get $cell_area south]}]
+set fill [expr {$middle_area / ([area_at $engine_x1 $capacity $x0 $step] - $detector_end)}]
+if {$fill > $max_fill} {
+  utl::warn FLW 521 [format "engines and tracker fill %.2f of their regions, over %.2f" $fill $max_fill]
+}
+
 set boxes {}
+dict set boxes detector [list [list $detector_x0 $inner_ly $detector_x1 $inner_uy]]
+dict set boxes beams    [list [list $engine_x1 $inner_ly [$core xMax] $inner_uy]]
 
-# Tracker, report and ring node under the north corridor
-if {[dict exists $cell_area north]} {
-  set centre [corridor_centre $north]
-  set width [width_for [dict get $cell_area north] $corridor_depth $fill]
-  dict set boxes north [list [list [expr {$centre - $width / 2}] [expr {$inner_uy - $corridor_depth}] \
-                                   [expr {$centre + $width / 2}] $inner_uy]]
+# Tracker, report and ring node under the north corridor, ingest over the
+# south one, at the same fill
+set corridor_boxes {}
+foreach {region strip depth top} [list north $north $north_depth 1 south $south $south_depth 0] {
+  if {[dict get $cell_area $region] == 0.0} {
+    continue
+  }
+  set height [expr {round($depth * $inner_height)}]
+  set width [expr {round([dict get $cell_area $region] / $fill / $height)}]
+  set centre [corridor_centre $strip]
+  set from [expr {max($detector_x1, $centre - $width / 2)}]
+  set to   [expr {min($engine_x1, $from + $width)}]
+  if {$top} {
+    set box [list $from [expr {$inner_uy - $height}] $to $inner_uy]
+  } else {
+    set box [list $from $inner_ly $to [expr {$inner_ly + $height}]]
+  }
+  dict set boxes $region [list $box]
+  lappend corridor_boxes $box
 }
 
-# Ingest over the south corridor
-if {[dict exists $cell_area south]} {
-  set centre [corridor_centre $south]
-  set width [width_for [dict get $cell_area south] $corridor_depth $fill]
-  dict set boxes south [list [list [expr {$centre - $width / 2}] $inner_ly \
-                                   [expr {$centre + $width / 2}] [expr {$inner_ly + $corridor_depth}]]]
-}
-
-# Engines and FFT control in the middle, round the corridor regions
 proc box_area {box} {
   lassign $box x0 y0 x1 y1
   return [expr {double($x1 - $x0) * ($y1 - $y0)}]
 }
 
+# Engines and FFT control in the middle, round the corridor regions
 proc subtract {box holes} {
   lassign $box x0 y0 x1 y1
   set cuts [list $x0 $x1]
@@ -178,31 +255,56 @@ proc subtract {box holes} {
   return $pieces
 }
 
-set corridor_boxes {}
-foreach region {north south} {
-  if {[dict exists $boxes $region]} {
-    lappend corridor_boxes {*}[dict get $boxes $region]
+dict set boxes engines [subtract [list $detector_x1 $inner_ly $engine_x1 $inner_uy] $corridor_boxes]
+
+# The end banks' pin zones belong to no region
+dict for {region pieces} $boxes {
+  set kept {}
+  foreach piece $pieces {
+    lappend kept {*}[subtract $piece $pin_zones]
+  }
+  dict set boxes $region $kept
+}
+
+# ----------------------------------------------------------------------------
+# Bank slices at their banks' pins
+# ----------------------------------------------------------------------------
+
+set slice_of {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set halo [$inst getHalo]
+  set prefix [regsub {\.[^.]*$} [string map {\\ {}} [$inst getName]] {}]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] + [$halo yMax]}]
+    set slice [list [$box xMin] $y0 [$box xMax] [expr {$y0 + $band}]]
+  } else {
+    set y1 [expr {[$box yMin] - [$halo yMin]}]
+    set slice [list [$box xMin] [expr {$y1 - $band}] [$box xMax] $y1]
+  }
+  set region [regsub -all {[^A-Za-z0-9]} $prefix _]
+  dict set boxes $region [list $slice]
+  dict set cell_area $region 0.0
+  dict set slice_of $prefix $region
+  set depth [llength [split $prefix .]]
+}
+
+# One pass over the cells: a slice's cells start with its bank's path
+foreach cell [$block getInsts] {
+  set master [$cell getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set prefix [join [lrange [split [string map {\\ {}} [$cell getName]] .] 0 [expr {$depth - 1}]] .]
+  if {[dict exists $slice_of $prefix]} {
+    set region [dict get $slice_of $prefix]
+    dict lappend members $region $cell
+    dict set cell_area $region [expr {[dict get $cell_area $region] + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-
-set engine_area [expr {double([dict get $cell_area engines]) / $fill}]
-foreach hole $corridor_boxes {
-  set engine_area [expr {$engine_area + [box_area $hole]}]
-}
-set width [expr {round($engine_area / $inner_height)}]
-set engine_x0 [expr {max($middle - $width / 2, $west_limit + $margin)}]
-set engine_x1 [expr {min($middle + $width / 2, $east_limit - $margin)}]
-if {$engine_x1 - $engine_x0 < $width} {
-  utl::warn FLW 521 "engine region clipped at the channel's SRAMs: [expr {($engine_x1 - $engine_x0) / $dbu}] of [expr {$width / $dbu}] um"
-}
-dict set boxes engines [subtract [list $engine_x0 $inner_ly $engine_x1 $inner_uy] $corridor_boxes]
-
-# Detector from the row buffers to the engines, beamformer from the engines
-# to the detection list; both reach round their SRAMs.
-set west_x0 [expr {$west_limit - round(($west_limit - [$core xMin]) / 2)}]
-set east_x1 [expr {$east_limit + round(([$core xMax] - $east_limit) / 2)}]
-dict set boxes detector [list [list $west_x0 $inner_ly $engine_x0 $inner_uy]]
-dict set boxes beams    [list [list $engine_x1 $inner_ly $east_x1 $inner_uy]]
 
 # ----------------------------------------------------------------------------
 # Regions
