@@ -77,8 +77,10 @@ module rcp_beam_calibrate (
   logic [15:0]      pending_re3;
 
   always_ff @(posedge clk) begin
-    if (step_d[2:1] != 2'd3) begin
-      pending[step_d[2:1]][16 * step_d[0] +: 16] <= result;
+    if (step_d[2:1] != 2'd3 && !step_d[0]) begin
+      pending[step_d[2:1]][15:0] <= result;
+    end else if (step_d[2:1] != 2'd3) begin
+      pending[step_d[2:1]][31:16] <= result;
     end else if (!step_d[0]) begin
       pending_re3 <= result;
     end else begin
