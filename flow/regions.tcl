@@ -11,23 +11,24 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 
 # Depth of the bank slices' regions at their banks' pins
-set band [expr {round(30.0 * $dbu)}]
+set band [expr {round(25.0 * $dbu)}]
 # Share of the inner channel's height that the corridor regions reach into
 set north_depth 0.45
 set south_depth 0.30
 # Fill of the engines' and the tracker's regions, at most, and of the others
 set max_fill   0.64
-set other_fill 0.70
+set other_fill 0.72
 # Room between the row buffers and the engines
 set detector_margin [expr {round(30.0 * $dbu)}]
 
 # Cells of each region, by the start of their names. The crossbars join the
 # engines, whose operand registers the read crossbar holds; the wires to and
-# from the banks take a cycle of their own. Each bank slice has a region of
+# from the banks take a cycle of their own. So do the sequencer and the top
+# level's own gates, which join all units. Each bank slice has a region of
 # its own at its bank's pins.
 set region_units {
   detector {u_det.*}
-  engines  {g_eng* u_eng* u_fft_ctrl.* u_cube.u_xbar_read.*}
+  engines  {g_eng* u_eng* u_fft_ctrl.* u_cube.u_xbar_read.* u_cube._* u_seq.* _*}
   beams    {u_bf.* u_dlist.*}
   north    {u_trk.* u_rpt.* u_ring.*}
   south    {u_ingest.*}
