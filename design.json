@@ -87,6 +87,7 @@
       "+test=readback",
       "+test=markers",
       "+test=overflow",
+      "+test=limits",
       "+test=backpressure",
       "+test=ring",
       "+test=reset_rx",
