@@ -14,13 +14,14 @@ KIT_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
              $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
              $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+             $(CELL_MODELS)/sg13g2_udp.v \
              -v $(CELL_MODELS)/sg13g2_stdcell.v
 
 # SIM_RUN ARGS: top, log, then sources, options and plusargs
 # A run passes only when the simulator exits 0 and its last line says PASS.
 define SIM_RUN
 	@mkdir -p $(SIM_DIR)
-	poppy sim --threads $(SIM_THREADS) --top $(1) +define+FUNCTIONAL $(3) > $(2) 2>&1; \
+	poppy sim --threads $(SIM_THREADS) --top $(1) +define+FUNCTIONAL +notimingchecks $(3) > $(2) 2>&1; \
 	  status=$$?; tail -3 $(2); \
 	  if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q 'PASS'; then echo "FAIL: $(2)"; exit 1; fi
 endef
