@@ -82,7 +82,7 @@ check-floorplan: $(OUT)/placed.def
 	CHECK_DEF=$(OUT)/placed.def CHECK_UNITS=$(OUT)/synth_units.txt $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 early: $(OUT)/placed.def
-	signoff run signoff/rcp.toml --early $(OUT)/placed.def
+	signoff run signoff/rcp.toml --early $(OUT)/placed.def --out build/signoff/early
 
 picture: doc/rcp_placed.png
 
