@@ -467,5 +467,8 @@ check unit_density [expr {$density <= $max_unit_density}] \
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "floorplan: $passed passed, $failed failed, $listed listed as misses"
+if {$listed} {
+  puts "floorplan: $listed misses listed in signoff/pending"
+}
+puts "floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
