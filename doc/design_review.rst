@@ -33,9 +33,9 @@ runs are named by their plusargs (for example test=resets).
        both halves are out of reset, the frame in ingest is dropped, and
        ingest restarts at the next rx_sof. Minimum reset lengths cover three
        cycles of the slowest clock cleared.
-     - test=resets (each reset alone with words queued and mid-frame, at the
-       minimum length, in each cycle of a word's crossing, first beat after
-       release); the random-start reset run
+     - test=reset_rx, test=reset_core and test=reset_all (each reset alone
+       with words queued and mid-frame, at the minimum length, in each cycle of
+       a word's crossing, first beat after release); the random-start reset run
    * - R2
      - The ring handshake was reset from one side only. After an odd number
        of accesses, rst_core_n alone cleared the core's toggle and a held
@@ -44,8 +44,9 @@ runs are named by their plusargs (for example test=resets).
      - high
      - Either reset clears both halves of the handshake. While the core half
        is in reset the node answers with status 2'b10 and runs nothing.
-     - test=resets, test=ring (a packet during rst_core_n, each reset in
-       mid-handshake, every register read back, a packet right after release)
+     - test=reset_core, test=reset_ring, test=ring (a packet during
+       rst_core_n, each reset in mid-handshake, every register read back, a
+       packet right after release)
    * - R3
      - About 10,000 flops and 100,000 other cells need 1.45 to 1.6 mm2 of
        cells, which puts the core at 58% over the 7.0 mm2 limit.
@@ -79,7 +80,7 @@ runs are named by their plusargs (for example test=resets).
      - Association is exclusive: detections in list order each take the
        nearest gated track that no earlier detection took, ties to the lower
        index. The model follows the same rule.
-     - test=tracks (two tracks and one detection in both gates); the model
+     - test=overflow (two tracks and one detection in both gates); the model
        comparison in every run
    * - R7
      - Three engines were rejected although the requirements accept 2 to 4.
@@ -130,8 +131,9 @@ runs are named by their plusargs (for example test=resets).
        synchronous logic only, never on an asynchronous clear. Pointers and
        toggles are delayed one stage more than that level, so the far side is
        cleared before it can read reset values as a transfer.
-     - test=resets (resets in each cycle of a crossing transfer, registers
-       read back); the crossing check of the final netlist (not yet run)
+     - test=reset_rx, test=reset_core, test=reset_ring (resets in each cycle
+       of a crossing transfer, registers read back); the crossing check of the
+       final netlist (not yet run)
    * - R13
      - With 15 magnitude bits, two strong on-axis targets of 40,000 and 60,000
        both saturate at 32,767, and the tie rule then reports the wrong range
@@ -140,4 +142,5 @@ runs are named by their plusargs (for example test=resets).
      - The magnitude keeps 17 bits through the CA-CFAR and the 3x3
        comparison. The row buffers hold the two upper bits of each entry in
        flops beside the SRAM.
-     - test=worst (a directed scene with those two targets)
+     - the detector's directed scene with those two targets (not yet in the
+       top-level testbench)
