@@ -43,6 +43,7 @@ $(eval $(call content_stamp,place,$(OUT)/floorplan.def $(PLACE_HOOKS) flow/confi
 synth: $(OUT)/synth.v
 
 $(OUT)/synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(OUT)
 	$(SYNTH_CMD) $(DESIGN_JSON) $(OUT) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
 	python3 flow/unit_area.py $(OUT)/synth.v > $(OUT)/synth_units.txt
 
