@@ -129,7 +129,8 @@ Bits           Width    Content
 [38]           1        detection overflow (more than 64 detections)
 [37:33]        5        live tracks after the update (0 to 16)
 [32:26]        7        detections dropped because no track slot was free
-[25:13]        13       Doppler pass cycles of this frame (FIGURE doppler_cycles)
+[25:13]        13       Doppler pass cycles of this frame, from the pass's start
+                        to its last write, saturating at 8,191
 [12:0]         13       zero
 =============  =======  ====================================================
 
@@ -212,7 +213,13 @@ other node address                nothing replaced
 ================================  ======================================================
 
 Status 2'b00 is sent by the host and comes back unchanged when no node
-answered. A write to a read-only or unmapped address is executed without
+answered. Because rst_core_n reaches the ring half through a synchronizer, a
+core reset asserted within three clk_ring cycles before bit 54 can still be
+answered with 2'b01.
+
+After rst_ring_n rises, the node needs 2 clk_ring cycles before it sees a start
+bit, so the host must wait at least 3 cycles. A packet cut by rst_ring_n is
+lost, and the host must not send its remaining bits after the reset ends. A write to a read-only or unmapped address is executed without
 effect, and a read of an unmapped address returns 0, both with status 2'b01.
 While rst_ring_n is low, ring_out is 0.
 
@@ -252,10 +259,10 @@ Address  Name      Access  Fields                                     Reset
 0x0B     CAL3      RW      antenna 3, as CAL0                         0x00004000
 =======  ========  ======  =========================================  ===========
 
-CFAR, GATE, FILTER and CALn are read while a frame is processed. A write to
-one of them during the Doppler pass, the detector scan or the tracker update
-takes effect at a free point, so that frame may use the old or the new value;
-the order is free. Writes between frames take effect for the next frame.
+CFAR is sampled when the detector scan starts. GATE, FILTER and CALn are read
+while the frame's detections are processed, so a write to one of them during
+the detection phase can give that frame old values, new values or a mix of
+both; the order is free. Writes between frames take effect for the next frame.
 CTRL takes effect at the next frame's first beat.
 
 6 Resets
