@@ -26,6 +26,8 @@ set max_growth        0.10
 set max_unit_density 0.65
 set density_units    {u_eng u_fft_ctrl u_trk}
 set min_halo         10.0
+# Wire budget of the SRAM read stage: register within 100 um of its pin
+set max_read_distance 100.0
 set corridor_width   {80.0 140.0}
 set corridor_offset  {400.0 600.0}
 set pin_layers       {Metal2 Metal4}
@@ -303,6 +305,50 @@ foreach inst [$block getInsts] {
   }
 }
 check keep_outs [expr {$intruders == 0}] "$intruders cells inside SRAM keep-outs"
+
+# ----------------------------------------------------------------------------
+# SRAM read registers within reach of their data pins
+# ----------------------------------------------------------------------------
+
+set read_count 0
+set read_worst 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver $iterm
+    while {1} {
+      set sinks [lmap load [[$driver getNet] getITerms] {expr {$load eq $driver ? [continue] : $load}}]
+      if {[llength $sinks] != 1} {
+        break
+      }
+      set cell [[lindex $sinks 0] getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set driver [$cell findITerm X]
+        if {[$driver getNet] eq "NULL"} {
+          break
+        }
+        continue
+      }
+      if {[string match sg13g2_sdf* $master]} {
+        set pin [$iterm getBBox]
+        set reg [$cell getBBox]
+        set distance [um [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$reg xMin] + [$reg xMax]) / 2)
+                                + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$reg yMin] + [$reg yMax]) / 2)}]]
+        set read_worst [expr {max($read_worst, $distance)}]
+        incr read_count
+      }
+      break
+    }
+  }
+}
+check read_registers [expr {$read_count > 0 && $read_worst <= $max_read_distance}] \
+  [format "%d SRAM read registers, farthest %.1f um from its pin (at most %.0f)" $read_count $read_worst $max_read_distance]
 
 # ----------------------------------------------------------------------------
 # Pins: north and south edges only, in the corridors, on Metal2 or Metal4

@@ -52,7 +52,7 @@ export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/regions.tcl
 export PDN_TCL             = flow/pdn.tcl
-export POST_GLOBAL_PLACE_TCL = flow/regions_release.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_RESIZE_TCL       = flow/place_repair.tcl
 
 # Halo of the SRAMs: placement keeps out of it, and the rows are cut there

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# global_place_post.tcl : after global placement
+# ----------------------------------------------------------------------------
+
+source flow/regions_release.tcl
+source flow/read_registers.tcl
