@@ -17,7 +17,7 @@ set north_depth 0.45
 set south_depth 0.30
 # Fill of the engines' and the tracker's regions, at most, and of the others
 set max_fill   0.64
-set other_fill 0.72
+set other_fill 0.76
 # Room between the row buffers and the engines
 set detector_margin [expr {round(30.0 * $dbu)}]
 
