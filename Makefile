@@ -8,13 +8,13 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches signoff eqcheck
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack signoff eqcheck
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench model-check engine-benches place check-floorplan early eqcheck
+ci: bench mutants model-check engine-benches place check-floorplan place-slack early eqcheck
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -47,6 +47,14 @@ ENGINE_BENCH_FILES = $(KIT_MODELS) $(RTL_FILES) model/rcp_model_pkg.sv tb/rcp_be
 engine-benches:
 	$(call SIM_RUN,rcp_neng_tb,$(SIM_DIR)/engines_2.log,$(ENGINE_BENCH_FILES) -G N_ENG=2 +test=workload +frames=1)
 	$(call SIM_RUN,rcp_neng_tb,$(SIM_DIR)/engines_3.log,$(ENGINE_BENCH_FILES) -G N_ENG=3 +test=workload +frames=1)
+
+# ----------------------------------------------------------------------------
+# Placed slack against the pending list
+# ----------------------------------------------------------------------------
+
+place-slack: $(OUT)/placed.def
+	python3 flow/check_slack.py place signoff/pending \
+	  func=$(OUT)/placed_timing_func.rpt shift=$(OUT)/placed_timing_shift.rpt
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check

@@ -73,6 +73,8 @@ $(OUT)/placed.def: $(STAMPS)/place.hash
 	cp $(ORFS_RESULTS)/3_place.odb $(OUT)/placed.odb
 	DB_IN=$(OUT)/placed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
 	DB_IN=$(OUT)/placed.odb REPORT_OUT=$(OUT)/placed_timing_func.rpt $(PNR_SCRIPT) flow/report_timing.tcl > $(OUT)/placed_timing.log
+	DB_IN=$(OUT)/placed.odb MODE_SDC=constraints/rcp_shift.sdc REPORT_OUT=$(OUT)/placed_timing_shift.rpt \
+	  $(PNR_SCRIPT) flow/report_timing.tcl >> $(OUT)/placed_timing.log
 
 # ----------------------------------------------------------------------------
 # Checks and picture
