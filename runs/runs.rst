@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of the deciding runs
+.. ----------------------------------------------------------------------------
+
+=========================================
+Range-Doppler-angle cube processor: runs
+=========================================
+
+1 Runs
+======
+
+Each run that decided something is listed below with the stage it reached.
+Slack is the worst at the slow corner (1.08 V, 125 C) in mode func, with 5%
+OCV and 3% setup uncertainty, and with ideal clocks before the clock tree.
+Area is the standard-cell area. A dash means that the stage did not produce
+the figure. Each run has a record of its own in this folder.
+
+==========  ===========  ======================  ========  ========  ========  ========  =====  =========
+Run         Stage        Design state            WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
+                                                                     (ns)                        (mm2)
+==========  ===========  ======================  ========  ========  ========  ========  =====  =========
+synth-1     synthesis    RTL bedb679             -0.39     -3,125    \-        \-        \-     1.978
+place-1     placement    RTL before bedb679,     -1.40     \-        \-        \-        \-     \-
+                         flow 7791f80
+place-2     placement    RTL 19d48eb,            +0.417    0.000     -0.684    \-        \-     2.32
+                         flow 91f03f1
+==========  ===========  ======================  ========  ========  ========  ========  =====  =========
+
+The synthesis slack is the synthesis tool's own estimate of the layout. Hold
+before the clock tree is at the SRAM data inputs and is repaired after the
+tree, which is not built yet.
