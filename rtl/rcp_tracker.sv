@@ -74,8 +74,8 @@ module rcp_tracker (
     end
   end
 
-  // One read port serves prediction, the update and the report. The report
-  // reads only while the tracker is idle.
+  // One read port serves prediction, the update and the report. rd_index
+  // selects only while the tracker is idle, which is when the report reads.
   step_t       step;
   logic [3:0]  predict_index;
   logic [3:0]  assoc_index;
@@ -257,8 +257,8 @@ module rcp_tracker (
     .index         (assoc_index)
   );
 
-  // Unassociated detections wait for step 4. Only the first 16 can ever find
-  // a slot, so the later ones are only counted.
+  // Unassociated detections wait for the new-track step. Only the first 16
+  // can ever find a slot, so the later ones are only counted.
   logic [15:0][5:0] queue_range;
   logic [15:0][5:0] queue_doppler;
   logic [15:0][4:0] queue_beam;
