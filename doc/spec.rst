@@ -203,8 +203,9 @@ Doppler bin d (at p = digit-reverse-4(d)) and calibrates them with CALa = c:
 
 For k = 0 to 7 it pre-twiddles z_a = y_a x W32^(a x k), where W32^n = W64^(2n),
 with each part formed as (sum of products + 2^13) >>> 14 without saturation,
-and forms the 4-point DFT of z_0 to z_3 as in section 4.2 (Zq, exact). Beam
-m = k + 8q is Zq, and its power is P(m) = Zq.I^2 + Zq.Q^2 (38 bits). The
+and forms the 4-point DFT of z_0 to z_3 as in section 4.2 (Zq, exact, 19
+bits). Beam m = k + 8q is Zq, and its power is P(m) = Zq.I^2 + Zq.Q^2, which
+stays below 2^36 and is kept in a 38-bit field. The
 detection's beam is the m of largest power, the lowest m on a tie. The angle
 of beam m is m read as a signed 5-bit number (-16 to 15).
 
@@ -291,6 +292,12 @@ u_seq             rcp_sequencer     frame phases, clock-gate enables            
 SRAMs, clock gates (sg13g2_slgcp_1) and synchronizers sit behind wrappers. The
 SRAMs' A_DLY and B_DLY pins are tied to 1 and their BIST ports are tied off.
 
+The first synthesis (run synth-1) gives 155,176 cells and 1.978 mm2, against
+about 111,000 cells and 1.40 mm2 planned. The beamformer is the largest
+departure (21,499 cells). It must form 8 products of 16 x 16 bits and 8
+squares of 19 bits in every cycle to evaluate 4 beams a cycle, and about
+6,000 cells cannot hold them in this library.
+
 6 Throughput
 ============
 
@@ -301,7 +308,7 @@ adjacent Doppler rows hold at most 32 strict 3x3 maxima, so the worst case is
 ==========================================  =======  =======
 Phase                                       Cycles   Limit
 ==========================================  =======  =======
-Doppler pass, 3 x 16 x 64 issues plus L     3,085    4,096
+Doppler pass, 3 x 16 x 64 issues plus L     3,083    4,096
 Detector scan, 66 x 64 cells plus pipeline  4,264
 Detector stalls for beamformer reads        64
 Beamformer tail after the scan, bound       384
@@ -309,6 +316,12 @@ Tracker tail after the last detection       100
 Report, 17 beats with rpt_ready high        25
 Rest of the frame                           4,837    4,900
 ==========================================  =======  =======
+
+The read-to-write latency L is 9 cycles (4 for the read, 4 in the engine, 1
+for the write issue), the smallest odd value that the two-cycle twiddle
+multiply allows. The testbench measures 3,083 Doppler cycles in every frame
+and at most 4,635 cycles for the rest of the frame in the worst case (bench
+run test=worst).
 
 The testbench prints FIGURE doppler_cycles (the header's count) and FIGURE
 rest_cycles (clk_core cycles from the frame's last receiver beat to irq_frame,
