@@ -146,10 +146,15 @@ module rcp_sequencer (
     end
   end
 
-  assign reader_a_report   = report_phase;
-  assign engine_enable     = fft_busy;
-  assign beamformer_enable = detect_phase;
-  assign tracker_enable    = detect_phase;
+  assign reader_a_report = report_phase;
+  assign engine_enable   = fft_busy;
+
+  // The beamformer and tracker gates are open during reset, so that their
+  // flops see clock edges while it is low. A reset that is already low at
+  // power-up has no asserting edge, and a simulation from a random start then
+  // clears these flops only on a clock edge. The engines have no reset flops.
+  assign beamformer_enable = detect_phase | !rst_n;
+  assign tracker_enable    = detect_phase | !rst_n;
 
   // --------------------------------------------------------------------------
   // Counts
