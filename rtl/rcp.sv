@@ -48,7 +48,11 @@ module rcp #(
   // Resets
   // ==========================================================================
 
+  // The units' assertions are held off by core_rst_n, which lint counts as a
+  // synchronous use beside the asynchronous clears.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic rx_rst_n;
   logic ring_rst_n;
 

@@ -69,6 +69,7 @@ module rcp_cube #(
   // ----------------------------------------------------------------------------
 
   rcp_xbar_addr u_xbar_addr (
+    .clk          (clk),
     .rst_n        (rst_n),
     .in_valid     (in_valid),
     .in_g         (in_g),
@@ -330,18 +331,21 @@ module rcp_cube #(
   // Assertions
   // ----------------------------------------------------------------------------
 
-  // Deferred checks on settled values, skipped in reset and before it.
-  always_comb begin
-    if (rst_n) begin
-      // bank b and bank b + 8 share lane (g, ds)
-      a_lane_one_bank : assert final ((bank_read_issued[7:0] & bank_read_issued[15:8]) == 8'd0);
+  // Checks are sampled at the clock and held off in reset, so that a random
+  // start state is never judged.
 
-      a_ingest_alone  : assert final (!in_valid || !(fr_valid || fw_valid || ra_valid || rb_valid));
-      a_fft_alone     : assert final (!(fr_valid || fw_valid) || !(ra_valid || rb_valid));
+  // bank b and bank b + 8 share lane (g, ds)
+  a_lane_one_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    (bank_read_issued[7:0] & bank_read_issued[15:8]) == 8'd0);
 
-      // whole words unless three engines share the pairs
-      a_whole_words   : assert final (!fw_valid || HALF_WRITE || ((fw_half[0][0] == fw_half[0][1]) && (fw_half[1][0] == fw_half[1][1])));
-    end
-  end
+  a_ingest_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !in_valid || !(fr_valid || fw_valid || ra_valid || rb_valid));
+
+  a_fft_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !(fr_valid || fw_valid) || !(ra_valid || rb_valid));
+
+  // whole words unless three engines share the pairs
+  a_whole_words : assert property (@(posedge clk) disable iff (!rst_n)
+    !fw_valid || HALF_WRITE || ((fw_half[0][0] == fw_half[0][1]) && (fw_half[1][0] == fw_half[1][1])));
 
 endmodule

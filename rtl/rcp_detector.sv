@@ -113,9 +113,8 @@ module rcp_detector (
     end
   end
 
-  // Reader A returns data exactly four cycles after the request is taken. The
-  // check passes while read_pending is still unknown ahead of the first reset.
-  assert property (@(posedge clk) (read_pending[3] !== 1'b1) || ra_data_valid);
+  // Reader A returns data exactly four cycles after the request is taken
+  assert property (@(posedge clk) disable iff (!rst_n) !read_pending[3] || ra_data_valid);
 
   // --------------------------------------------------------------------------
   // Magnitude and CFAR

@@ -327,11 +327,7 @@ module rcp_fft_ctrl #(
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  always @(posedge clk) begin
-    if (busy) begin
-      assert (fo_valid == flow_valid[OPERAND_CYCLE])
-        else $error("operands not 4 cycles after the read issue");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !busy || (fo_valid == flow_valid[OPERAND_CYCLE]))
+    else $error("operands not 4 cycles after the read issue");
 
 endmodule

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rcp_xbar_addr (
+  input  logic             clk,
   input  logic             rst_n,
 
   input  logic             in_valid,
@@ -98,11 +99,8 @@ module rcp_xbar_addr (
     // one access a bank a cycle
     assign source = {hit_ingest[b], hit_fft_write[b], hit_fft_read[b], hit_reader_a[b], hit_reader_b[b]};
 
-    always_comb begin
-      if (rst_n) begin
-        a_one_access : assert final ((source & (source - 5'd1)) == 5'd0);
-      end
-    end
+    a_one_access : assert property (@(posedge clk) disable iff (!rst_n)
+      (source & (source - 5'd1)) == 5'd0);
   end
 
   assign bank_write  = hit_ingest | hit_fft_write;
@@ -114,12 +112,11 @@ module rcp_xbar_addr (
 
   // The rotations assume that point j of a butterfly has digit sum ds(p0) + j.
   for (genvar j = 1; j < 4; j++) begin : g_point
-    always_comb begin
-      if (rst_n) begin
-        a_read_point  : assert final (!fr_valid || (digit_sum(fr_p[j]) == 2'(fr_sum + j)));
-        a_write_point : assert final (!fw_valid || (digit_sum(fw_p[j]) == 2'(fw_sum + j)));
-      end
-    end
+    a_read_point : assert property (@(posedge clk) disable iff (!rst_n)
+      !fr_valid || (digit_sum(fr_p[j]) == 2'(fr_sum + j)));
+
+    a_write_point : assert property (@(posedge clk) disable iff (!rst_n)
+      !fw_valid || (digit_sum(fw_p[j]) == 2'(fw_sum + j)));
   end
 
 endmodule
