@@ -108,7 +108,6 @@ module rcp #(
   logic [1:0][3:0][63:0]       fw_data;
   logic [1:0][1:0]             fw_half;
   logic [N_ENG-1:0][3:0][31:0] eng_op_data;
-  logic [3:0][16:0]            eng_op_window;
   logic [3:1][15:0]            eng_op_twiddle_re;
   logic [3:1][16:0]            eng_op_twiddle_diff;
   logic [3:1][16:0]            eng_op_twiddle_sum;
@@ -300,7 +299,6 @@ module rcp #(
     .fw_data             (fw_data),
     .fw_half             (fw_half),
     .eng_op_data         (eng_op_data),
-    .eng_op_window       (eng_op_window),
     .eng_op_twiddle_re   (eng_op_twiddle_re),
     .eng_op_twiddle_diff (eng_op_twiddle_diff),
     .eng_op_twiddle_sum  (eng_op_twiddle_sum),
@@ -320,7 +318,6 @@ module rcp #(
     rcp_fft_engine u_eng (
       .clk             (clk_eng),
       .op_data         (eng_op_data[e]),
-      .op_window       (eng_op_window),
       .op_twiddle_re   (eng_op_twiddle_re),
       .op_twiddle_diff (eng_op_twiddle_diff),
       .op_twiddle_sum  (eng_op_twiddle_sum),

@@ -32,7 +32,6 @@ module rcp_fft_ctrl #(
 
   // Engines
   output logic [N_ENG-1:0][3:0][31:0] eng_op_data,
-  output logic [3:0][16:0]            eng_op_window,
   output logic [3:1][15:0]            eng_op_twiddle_re,
   output logic [3:1][16:0]            eng_op_twiddle_diff,
   output logic [3:1][16:0]            eng_op_twiddle_sum,
@@ -42,17 +41,15 @@ module rcp_fft_ctrl #(
   // --------------------------------------------------------------------------
   // Schedule constants
   // --------------------------------------------------------------------------
-  localparam logic        TWO_PASSES    = (N_ENG < 4);
-  localparam logic [11:0] LAST_ISSUE    = {2'd2, 4'd15, 6'd63};
-  localparam logic [16:0] WINDOW_BYPASS = 17'h10000;
+  localparam logic        TWO_PASSES = (N_ENG < 4);
+  localparam logic [11:0] LAST_ISSUE = {2'd2, 4'd15, 6'd63};
 
-  // Cycle after fr_valid in which each tag is used. The window gains and
-  // twiddles are looked up one cycle ahead of the engine stage that takes them,
-  // and the write issue registers show the write at cycle 9.
-  localparam int WINDOW_CYCLE  = 3;
+  // Cycle after fr_valid in which each tag is used. The twiddles are looked
+  // up one cycle ahead of the engine stage that takes them, and the write
+  // issue registers show the write at cycle 7.
   localparam int OPERAND_CYCLE = 4;
-  localparam int TWIDDLE_CYCLE = 5;
-  localparam int WRITE_CYCLE   = 8;
+  localparam int TWIDDLE_CYCLE = 4;
+  localparam int WRITE_CYCLE   = 6;
 
   // p of point j in a stage; the same position takes output j
   function automatic logic [5:0] point_position(input logic [1:0] stage,
@@ -177,28 +174,6 @@ module rcp_fft_ctrl #(
   end
 
   // --------------------------------------------------------------------------
-  // Window gains
-  // --------------------------------------------------------------------------
-  logic [3:0][15:0] window_gain;
-
-  for (genvar j = 0; j < 4; j++) begin : g_window
-    rcp_window_rom u_window_rom (
-      .index ({2'(j), group_pipe[WINDOW_CYCLE]}),
-      .gain  (window_gain[j])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (stage_pipe[WINDOW_CYCLE] == 2'd0) begin
-        eng_op_window[j] <= {1'b0, window_gain[j]};
-      end else begin
-        eng_op_window[j] <= WINDOW_BYPASS;
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Twiddles
   // --------------------------------------------------------------------------
   logic [3:1][31:0] twiddle;
@@ -270,15 +245,9 @@ module rcp_fft_ctrl #(
   // Write issue
   // --------------------------------------------------------------------------
 
-  // The write register adds the cycle that makes the read-to-write latency
-  // odd (9), so the reads and writes of one cycle use opposite halves of the
-  // store.
-  logic [N_ENG-1:0][3:0][31:0] write_data;
-
-  always_ff @(posedge clk) begin
-    write_data <= eng_res_data;
-  end
-
+  // The engines' result registers drive the write data directly. That keeps
+  // the read-to-write latency odd (7), so the reads and writes of one cycle
+  // use opposite halves of the store.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -313,14 +282,14 @@ module rcp_fft_ctrl #(
 
   for (genvar j = 0; j < 4; j++) begin : g_result
     if (N_ENG == 4) begin : g_four
-      assign fw_data[0][j] = {write_data[1][j], write_data[0][j]};
-      assign fw_data[1][j] = {write_data[3][j], write_data[2][j]};
+      assign fw_data[0][j] = {eng_res_data[1][j], eng_res_data[0][j]};
+      assign fw_data[1][j] = {eng_res_data[3][j], eng_res_data[2][j]};
     end else if (N_ENG == 3) begin : g_three
-      assign fw_data[0][j] = {write_data[1][j], write_data[0][j]};
-      assign fw_data[1][j] = {write_data[2][j], write_data[2][j]};
+      assign fw_data[0][j] = {eng_res_data[1][j], eng_res_data[0][j]};
+      assign fw_data[1][j] = {eng_res_data[2][j], eng_res_data[2][j]};
     end else begin : g_two
-      assign fw_data[0][j] = {write_data[1][j], write_data[0][j]};
-      assign fw_data[1][j] = {write_data[1][j], write_data[0][j]};
+      assign fw_data[0][j] = {eng_res_data[1][j], eng_res_data[0][j]};
+      assign fw_data[1][j] = {eng_res_data[1][j], eng_res_data[0][j]};
     end
   end
 

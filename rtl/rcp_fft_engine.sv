@@ -5,7 +5,6 @@
 module rcp_fft_engine (
   input  logic             clk,
   input  logic [3:0][31:0] op_data,
-  input  logic [3:0][16:0] op_window,
   input  logic [3:1][15:0] op_twiddle_re,
   input  logic [3:1][16:0] op_twiddle_diff,
   input  logic [3:1][16:0] op_twiddle_sum,
@@ -15,14 +14,6 @@ module rcp_fft_engine (
   // --------------------------------------------------------------------------
   // Arithmetic helpers
   // --------------------------------------------------------------------------
-
-  // A gain of 65,536 returns the sample unchanged, which is the bypass
-  function automatic logic signed [15:0] apply_window(input logic signed [15:0] sample,
-                                                      input logic        [16:0] gain);
-    logic signed [33:0] product;
-    product = sample * $signed({1'b0, gain}) + 34'sd32768;
-    return 16'(product >>> 16);
-  endfunction
 
   // In a Doppler pass every result stays within +-23,172, because the Hann
   // gains of a butterfly add up to 2.0; only other inputs reach the limits
@@ -39,21 +30,16 @@ module rcp_fft_engine (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Window multiply
+  // Radix-4 butterfly
   // --------------------------------------------------------------------------
   logic signed [15:0] point_re [4];
   logic signed [15:0] point_im [4];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      point_re[j] <= apply_window(op_data[j][15:0], op_window[j]);
-      point_im[j] <= apply_window(op_data[j][31:16], op_window[j]);
-    end
+  for (genvar j = 0; j < 4; j++) begin : g_point
+    assign point_re[j] = op_data[j][15:0];
+    assign point_im[j] = op_data[j][31:16];
   end
 
-  // --------------------------------------------------------------------------
-  // Radix-4 butterfly
-  // --------------------------------------------------------------------------
   logic signed [16:0] sum_even_re;
   logic signed [16:0] sum_even_im;
   logic signed [16:0] diff_even_re;

@@ -27,6 +27,21 @@ module rcp_ingest (
 );
 
   // --------------------------------------------------------------------------
+  // Window helper
+  // --------------------------------------------------------------------------
+
+  // The gain is widened by a size cast, because Verilator sign-extended
+  // $signed({1'b0, gain}) from 16 bits once it had inlined this function. The
+  // 33-bit product is then unsigned, but holds the signed product exactly.
+  // Gains below 65,536 keep each part within 16 bits.
+  function automatic logic [15:0] apply_window(input logic signed [15:0] part,
+                                               input logic        [15:0] part_gain);
+    logic signed [32:0] product;
+    product = 33'(part) * 33'(part_gain) + 33'd32768;
+    return 16'(product >>> 16);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Clock-crossing FIFO
   // --------------------------------------------------------------------------
 
@@ -116,30 +131,75 @@ module rcp_ingest (
   end
 
   // --------------------------------------------------------------------------
-  // Cube write port
+  // Beat register
   // --------------------------------------------------------------------------
+  logic        beat_valid;
+  logic        beat_g;
+  logic [5:0]  beat_r;
+  logic [5:0]  beat_p;
+  logic        beat_last;
+  logic [5:0]  beat_pulse;
+  logic [15:0] beat_gain;
+  logic [15:0] gain;
+  logic [63:0] sample;
+
+  assign beat_pulse = opens ? 6'd0 : pulse;
+
+  rcp_window_rom u_window_rom (
+    .index (beat_pulse),
+    .gain  (beat_gain)
+  );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      in_valid    <= 1'b0;
-      in_g        <= 1'b0;
-      in_r        <= 6'd0;
-      in_p        <= 6'd0;
+      beat_valid  <= 1'b0;
+      beat_g      <= 1'b0;
+      beat_r      <= 6'd0;
+      beat_p      <= 6'd0;
+      beat_last   <= 1'b0;
       frame_first <= 1'b0;
-      frame_done  <= 1'b0;
     end else begin
-      in_valid    <= take & (opens | in_order);
-      in_g        <= opens ? 1'b0 : beat[0];
-      in_r        <= opens ? 6'd0 : beat[6:1];
-      in_p        <= opens ? 6'd0 : pulse;
+      beat_valid  <= take & (opens | in_order);
+      beat_g      <= opens ? 1'b0 : beat[0];
+      beat_r      <= opens ? 6'd0 : beat[6:1];
+      beat_p      <= beat_pulse;
+      beat_last   <= take & last_beat;
       frame_first <= take & opens;
-      frame_done  <= take & last_beat;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (take) begin
-      in_data <= pop_data[63:0];
+      sample <= pop_data[63:0];
+      gain   <= beat_gain;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window and cube write port
+  // --------------------------------------------------------------------------
+
+  // frame_done follows the last word, so that the Doppler pass starts after
+  // the last cube write has been issued.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_valid   <= 1'b0;
+      in_g       <= 1'b0;
+      in_r       <= 6'd0;
+      in_p       <= 6'd0;
+      frame_done <= 1'b0;
+    end else begin
+      in_valid   <= beat_valid;
+      in_g       <= beat_g;
+      in_r       <= beat_r;
+      in_p       <= beat_p;
+      frame_done <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      in_data[16*k +: 16] <= apply_window(sample[16*k +: 16], gain);
     end
   end
 
