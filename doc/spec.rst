@@ -14,9 +14,10 @@ rcp turns one radar frame into at most 16 track reports. A frame is a cube of
 samples (512 kbit). The cube store holds exactly one cube, so a frame runs in
 phases that follow each other:
 
-1. Ingest writes the 64 pulses into the cube store at the receiver's rate.
-2. The Doppler pass runs windowed 64-point radix-4 FFTs in place along slow
-   time, for every range bin and antenna.
+1. Ingest windows the 64 pulses and writes them into the cube store at the
+   receiver's rate.
+2. The Doppler pass runs 64-point radix-4 FFTs in place along slow time, for
+   every range bin and antenna.
 3. The detector scans the range-Doppler map, and the beamformer measures the
    angle of each detection.
 4. The tracker associates the detections with its 16 tracks and updates them.
@@ -138,9 +139,11 @@ signed bits with 14 fraction bits, rounded to nearest with ties away from zero.
 4.2 Doppler FFT
 ---------------
 
-Stage 0 first windows each point of pulse index p:
-x' = (x x win[p] + 2^15) >>> 16 for I and Q separately (never overflows).
-Other stages take the stored points unchanged.
+The ingest windows every sample of pulse p before it is written into the
+cube store: x' = (x x win[p] + 2^15) >>> 16 for I and Q separately (never
+overflows). The store therefore holds windowed samples, and every stage of
+the pass takes the stored points unchanged. This gives the same results as a
+window in the first stage, at a quarter of the multipliers.
 
 The butterfly forms the 4-point DFT of its points a0 to a3 (18-bit results,
 exact):
@@ -272,11 +275,12 @@ planned for four engines. Measured counts are kept in the runs record.
 ================  ================  ================================================  =========  ======
 Instance          Module            Function                                          Memories   Cells
 ================  ================  ================================================  =========  ======
-u_ingest          rcp_ingest        receiver interface, FIFO of 8 words, markers                 2,000
+u_ingest          rcp_ingest        receiver interface, FIFO of 8 words, markers,                2,000
+                                    window
 u_cube            rcp_cube          16 bank slices, read and write crossbars          16 x 1P    14,000
                                                                                       512x64
-u_fft_ctrl        rcp_fft_ctrl      butterfly schedule, addresses, ROM indexes                   1,000
-u_eng_0 to 3      rcp_fft_engine    window, radix-4 butterfly, twiddle, scaling                  18,000
+u_fft_ctrl        rcp_fft_ctrl      butterfly schedule, addresses, twiddle indexes               1,000
+u_eng_0 to 3      rcp_fft_engine    radix-4 butterfly, twiddle, scaling                          18,000
                                                                                                  each
 u_det             rcp_detector      magnitude, CA-CFAR, 3x3 local maximum             2 x 2P     5,000
                                                                                       512x16
@@ -292,11 +296,13 @@ u_seq             rcp_sequencer     frame phases, clock-gate enables            
 SRAMs, clock gates (sg13g2_slgcp_1) and synchronizers sit behind wrappers. The
 SRAMs' A_DLY and B_DLY pins are tied to 1 and their BIST ports are tied off.
 
-The first synthesis (run synth-1) gives 155,176 cells and 1.978 mm2, against
-about 111,000 cells and 1.40 mm2 planned. The beamformer is the largest
-departure (21,499 cells). It must form 8 products of 16 x 16 bits and 8
-squares of 19 bits in every cycle to evaluate 4 beams a cycle, and about
-6,000 cells cannot hold them in this library.
+The first synthesis (run synth-1) gave 155,176 cells and 1.978 mm2, against
+about 111,000 cells and 1.40 mm2 planned. With the window moved from the four
+engines into the ingest, synthesis gives 122,905 cells (103,330 without
+buffers and inverters) and 1.636 mm2 (run synth-2). The beamformer is the
+largest departure from the plan (21,201 cells). It must form 8 products of
+16 x 16 bits and 8 squares of 19 bits in every cycle to evaluate 4 beams a
+cycle, and about 6,000 cells cannot hold them in this library.
 
 6 Throughput
 ============
@@ -308,7 +314,7 @@ adjacent Doppler rows hold at most 32 strict 3x3 maxima, so the worst case is
 ==========================================  =======  =======
 Phase                                       Cycles   Limit
 ==========================================  =======  =======
-Doppler pass, 3 x 16 x 64 issues plus L     3,083    4,096
+Doppler pass, 3 x 16 x 64 issues plus L     3,081    4,096
 Detector scan, 66 x 64 cells plus pipeline  4,264
 Detector stalls for beamformer reads        64
 Beamformer tail after the scan, bound       384
@@ -317,11 +323,13 @@ Report, 17 beats with rpt_ready high        25
 Rest of the frame                           4,837    4,900
 ==========================================  =======  =======
 
-The read-to-write latency L is 9 cycles (4 for the read, 4 in the engine, 1
-for the write issue), the smallest odd value that the two-cycle twiddle
-multiply allows. The testbench measures 3,083 Doppler cycles in every frame
-and at most 4,635 cycles for the rest of the frame in the worst case (bench
-run test=worst).
+The read-to-write latency L is 7 cycles, 4 for the read and 3 in the engine
+(butterfly, twiddle product, rounding), with the write issued straight from
+the engines' result registers. It is odd, so the reads and writes of one
+cycle use opposite halves of the store, and a point is read by the next stage
+at least 249 cycles after it was written. The testbench measures 3,081
+Doppler cycles in every frame and at most 4,636 cycles for the rest of the
+frame in the worst case (bench run test=worst, RTL of commit eef33f7).
 
 The testbench prints FIGURE doppler_cycles (the header's count) and FIGURE
 rest_cycles (clk_core cycles from the frame's last receiver beat to irq_frame,
