@@ -19,13 +19,15 @@ the figure. Each run has a record of its own in this folder.
 Run         Stage        Design state            WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
                                                                      (ns)                        (mm2)
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
-synth-1     synthesis    RTL bedb679             -0.39     -3,125    \-        \-        \-     1.978
+synth-1     synthesis    RTL bedb679             -2.56     -3,125    \-        \-        \-     1.978
 place-1     placement    RTL before bedb679,     -1.40     \-        \-        \-        \-     \-
                          flow 7791f80
 place-2     placement    RTL 19d48eb,            +0.417    0.000     -0.684    \-        \-     2.32
                          flow 91f03f1
+synth-2     synthesis    RTL eef33f7             -2.51     -2,390    \-        \-        \-     1.636
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
-The synthesis slack is the synthesis tool's own estimate of the layout. Hold
+The synthesis slack is taken with ideal clocks and wire loads from fan-out,
+before any repair. Hold
 before the clock tree is at the SRAM data inputs and is repaired after the
 tree, which is not built yet.

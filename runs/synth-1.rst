@@ -64,7 +64,8 @@ then 67.3% against 58%, which stands in the pending list. Seven banks take
 4 Timing
 ========
 
-The synthesis tool's estimate of the layout misses 8.333 ns by 0.39 ns, with
-3,125 ns of total negative slack. The latest path runs from the beamformer's
+With ideal clocks and wire loads from fan-out, before any repair, the worst
+slack is -2.56 ns and the total negative slack -3,125 ns. The synthesis
+tool's own estimate of the layout, with repair, misses 8.333 ns by 0.39 ns. The latest path runs from the beamformer's
 phase register into a twiddle product (u_bf/g_twiddle[3].u_twiddle). Placement
 repair closes it (run place-2).
