@@ -144,3 +144,25 @@ runs are named by their plusargs (for example test=resets).
        flops beside the SRAM.
      - the detector's directed scene with those two targets (not yet in the
        top-level testbench)
+   * - R14
+     - The window moved from the engines' first stage into the ingest (an
+       architecture change, reviewed again). Windowing at the ingest stores
+       exactly what the first stage used to compute, for all 65,536 inputs
+       and 64 coefficients, and L = 7 keeps the corner turn free of conflicts
+       (no conflict over all 3,072 issues; L = 8 gives 3,064). The report
+       header still changes, because its Doppler count falls from 3,083 to
+       3,081 cycles, and the rest of the frame grows by the ingest's added
+       stage.
+     - low
+     - The bit-exact claim covers track beats and readbacks. The header's
+       count and the throughput figures were measured again, and the
+       specification states L, the count and the new sizes.
+     - every bench run (the model comparison masks only the measured count);
+       runs synth-2 and place-3
+   * - R15
+     - The minimum length of rst_rx_n, 48 ns, is 0.08 ns short of three
+       clk_rx cycles (3 x 16.026 ns = 48.08 ns).
+     - low
+     - The minimum is 50 ns.
+     - test=reset_rx at the minimum length (the testbench still applies
+       48 ns, which is shorter than the minimum)

@@ -33,7 +33,7 @@ pins with the latency that its timing model states.
 
 Each reset can be asserted at any time, without a clock, and must stay low for
 at least its minimum length (rst_core_n 150 ns, rst_ring_n 150 ns, rst_rx_n
-48 ns). What each reset clears is listed in the interface document, section 6.
+50 ns). What each reset clears is listed in the interface document, section 6.
 The receiver may keep sending during rst_rx_n or rst_core_n, because rx_ready
 is low until both halves of the FIFO are out of reset.
 

@@ -283,7 +283,7 @@ rst_core_n      150 ns   Core logic, registers, tracks and the frame in progress
                          the ingest FIFO and of the ring handshake are reset: rx_ready
                          is low and the ring node answers with status 2'b10 until the
                          core is out of reset. Ingest restarts at the next rx_sof.
-rst_rx_n        48 ns    Both halves of the ingest FIFO are reset and rx_ready is low.
+rst_rx_n        50 ns    Both halves of the ingest FIFO are reset and rx_ready is low.
                          The frame in ingest is dropped and ingest restarts at the next
                          rx_sof. A frame already complete is processed and reported.
 rst_ring_n      150 ns   The ring node and both halves of the ring handshake are reset;
@@ -291,7 +291,7 @@ rst_ring_n      150 ns   The ring node and both halves of the ring handshake are
 ==============  =======  ===========================================================
 
 A minimum length covers three cycles of the slowest clock that the reset must
-clear. After a reset ends, rx_ready rises only when both halves of the FIFO are
+clear, rounded up (3 x 16.026 ns is 48.08 ns for rst_rx_n). After a reset ends, rx_ready rises only when both halves of the FIFO are
 out of reset, and a ring packet is answered normally once both halves of the
 handshake are out of reset. A beat offered in the first cycle in which rx_ready
 is high is accepted like any other.
