@@ -352,7 +352,10 @@ clk_ring    host subsystem,      20 MHz                  asynchronous to clk_cor
 ==========  ===================  ======================  ============================================
 
 Each engine, the beamformer and the tracker have a clock gate, enabled by the
-sequencer and forced on by scan_en. The receiver crossing is an asynchronous
+sequencer and forced on by scan_en. The beamformer's and the tracker's gates
+are also open while the core is in reset, so that their control flops are
+cleared even when the reset synchronizer starts at 0 at power-up and gives no
+asserting edge. The receiver crossing is an asynchronous
 FIFO of 8 words with Gray pointers. The ring crossing is a request toggle
 through a synchronizer with its data held stable, and the answer returns the
 same way. Every crossing is bounded by set_max_delay of at most 8.0 ns with
