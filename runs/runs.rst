@@ -25,9 +25,11 @@ place-1     placement    RTL before bedb679,     -1.40     \-        \-        \
 place-2     placement    RTL 19d48eb,            +0.417    0.000     -0.684    \-        \-     2.32
                          flow 91f03f1
 synth-2     synthesis    RTL eef33f7             -2.51     -2,390    \-        \-        \-     1.636
+place-3     placement    RTL and flow c6fb9c8    +0.583    0.000     -0.684    \-        \-     1.95
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
-The synthesis slack is taken with ideal clocks and wire loads from fan-out,
+The placed area holds the scan flops and the buffers of placement repair
+(place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
 before any repair. Hold
 before the clock tree is at the SRAM data inputs and is repaired after the
 tree, which is not built yet.

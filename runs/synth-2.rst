@@ -51,3 +51,20 @@ so four engines are also the count nearest 110,000 cells. The die stays at
 7.0 mm2 and the starting utilization is still over 58%. The synthesis
 estimate shows -1.07 ns in the ingest's new multiply stage before any repair,
 which placement must close (run place-3).
+
+4 Placement
+===========
+
+The placement of this netlist (run place-3, CI on a clean checkout of commit
+c6fb9c8) meets setup at the slow corner with +0.583 ns in func and +1.146 ns
+in shift, against +0.417 and +1.572 ns in place-2. The worst endpoints are
+the beamformer's power search and the engines' twiddle products; the ingest's
+multiply stage is not among them. The CI run took 7 min 51 s.
+
+::
+
+    u_bf.u_search.beam_power[3][35]$_DFF_P_/D        7.72    7.14    0.58 (MET)
+    g_eng[1].u_eng.product_shared[1][33]$_DFF_P_/D   7.73    7.14    0.60 (MET)
+    worst slack max 0.583
+    worst slack min -0.684
+
