@@ -14,7 +14,7 @@ include tools/sim.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants model-check engine-benches place check-floorplan place-slack early eqcheck
+ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early eqcheck
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
