@@ -89,3 +89,9 @@ export MAX_ROUTING_LAYER = Metal5
 # SRAM inputs need about 1 ns of hold at the slow corner
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+include flow/config_route.mk

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement targets of rcp
+# flow.mk : synthesis, layout and layout check targets of rcp
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -30,10 +30,16 @@ FORCE:
 FLOORPLAN_HOOKS = flow/config.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_HOOKS     = flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/read_registers.tcl flow/place_repair.tcl
+CTS_HOOKS       = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc
+ROUTE_HOOKS     = flow/config_route.mk flow/route_pre.tcl tools/route_post.tcl tools/trunk_layers.tcl flow/route_layers.tcl flow/check_route.py
 
 $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/rcp_func.sdc,$(CORE_PERIOD_NS)))
 $(eval $(call content_stamp,floorplan,$(OUT)/synth.v $(FLOORPLAN_HOOKS) constraints/rcp_func.sdc tools/tools.mk,))
 $(eval $(call content_stamp,place,$(OUT)/floorplan.def $(PLACE_HOOKS) flow/config.mk,))
+$(eval $(call content_stamp,scan,$(OUT)/placed.def flow/scan_stitch.tcl,))
+$(eval $(call content_stamp,cts,$(OUT)/scanned.def $(CTS_HOOKS),))
+$(eval $(call content_stamp,route,$(OUT)/cts.def $(ROUTE_HOOKS),))
+$(eval $(call content_stamp,final,$(OUT)/routed.def flow/config_route.mk flow/gds_pins.py,))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -71,10 +77,110 @@ place: $(OUT)/placed.def
 $(OUT)/placed.def: $(STAMPS)/place.hash
 	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(OUT)/placed.odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(OUT)/placed.sdc
 	DB_IN=$(OUT)/placed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
 	DB_IN=$(OUT)/placed.odb REPORT_OUT=$(OUT)/placed_timing_func.rpt $(PNR_SCRIPT) flow/report_timing.tcl > $(OUT)/placed_timing.log
 	DB_IN=$(OUT)/placed.odb MODE_SDC=constraints/rcp_shift.sdc REPORT_OUT=$(OUT)/placed_timing_shift.rpt \
 	  $(PNR_SCRIPT) flow/report_timing.tcl >> $(OUT)/placed_timing.log
+
+# ----------------------------------------------------------------------------
+# Scan: eight chains stitched by location on the placed design
+# ----------------------------------------------------------------------------
+
+.PHONY: scan
+scan: $(OUT)/scanned.def
+
+$(OUT)/scanned.def: $(STAMPS)/scan.hash
+	DB_IN=$(OUT)/placed.odb DB_OUT=$(OUT)/scanned.odb DEF_OUT=$@ CHAINS_OUT=$(OUT)/scan_chains.txt \
+	  $(PNR_SCRIPT) flow/scan_stitch.tcl > $(OUT)/scan.log 2>&1 || { tail -20 $(OUT)/scan.log; exit 1; }
+	grep 'FLW-054' $(OUT)/scan.log
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair on the built tree, at both corners
+# ----------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(OUT)/cts.def
+
+$(OUT)/cts.def: $(STAMPS)/cts.hash
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(OUT)/scanned.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(OUT)/placed.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(OUT)/cts.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(OUT)/cts.sdc
+	DB_IN=$(OUT)/cts.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
+	DB_IN=$(OUT)/cts.odb VERILOG_OUT=$(OUT)/cts.v $(PNR_SCRIPT) flow/write_netlist.tcl
+	DB_IN=$(OUT)/cts.odb $(PNR_SCRIPT) flow/hold_cells.tcl | grep -v '^read\|^generated' > $(OUT)/cts_hold_cells.txt
+	for corner in slow fast; do \
+	  DB_IN=$(OUT)/cts.odb CORNER=$$corner PARASITICS=placement \
+	    REPORT_OUT=$(OUT)/cts_timing_$$corner.rpt $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Routing: global, then detailed only without overflow
+# ----------------------------------------------------------------------------
+
+.PHONY: route
+route: $(OUT)/routed.def
+
+$(OUT)/routed.def: $(STAMPS)/route.hash
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
+	DB_IN=$(OUT)/global_routed.odb CORNER=slow PARASITICS=global REPORT_OUT=$(OUT)/global_route_timing_slow.rpt \
+	  $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null
+	python3 flow/check_route.py $(FLOW_WORK)/logs/ihp-sg13g2/rcp/base/5_1_grt.log $(OUT)/global_route_timing_slow.rpt
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(OUT)/routed.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(OUT)/routed.sdc
+	DB_IN=$(OUT)/routed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+# ----------------------------------------------------------------------------
+# Final: reports and GDS, pin shapes on the drawing datatype
+# ----------------------------------------------------------------------------
+
+.PHONY: final gds
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
+
+$(OUT)/final.def: $(STAMPS)/final.hash
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-finish
+	cp $(ORFS_RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(OUT)/final.sdc
+	for corner in slow fast; do \
+	  DB_IN=$(OUT)/final.odb CORNER=$$corner PARASITICS=extracted \
+	    REPORT_OUT=$(OUT)/final_timing_$$corner.rpt $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null || exit 1; \
+	done
+
+$(OUT)/final.gds: $(OUT)/final.def
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@ $$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(OUT)/final.def)
+
+# ----------------------------------------------------------------------------
+# Clock tree figures and scan shift on the final layout
+# ----------------------------------------------------------------------------
+
+# Both run on the final layout unless another stage is named
+CLOCK_DB        ?= $(OUT)/final.odb
+CLOCK_PARASITICS ?= extracted
+SCAN_NETLIST    ?= $(OUT)/final.v
+SCAN_CHAINS     ?= $(OUT)/scan_chains.txt
+
+.PHONY: clock-report scan-sim
+clock-report: $(CLOCK_DB)
+	set -o pipefail; for corner in slow fast; do \
+	  DB_IN=$(CLOCK_DB) CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) \
+	    $(PNR_SCRIPT) flow/clock_report.tcl | grep -E '^(PASS|FAIL|slow|fast|clock report)' || exit 1; \
+	done
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
+	@mkdir -p $(SIM_DIR)
+	python3 flow/scan_plusargs.py $(SCAN_CHAINS) > $(SIM_DIR)/scan_chains.args
+	$(call SCAN_SIM_RUN,$(SCAN_NETLIST),$(SIM_DIR)/scan_shift.log,$$(cat $(SIM_DIR)/scan_chains.args))
+
+$(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
 
 # ----------------------------------------------------------------------------
 # Checks and picture
