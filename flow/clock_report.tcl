@@ -11,8 +11,9 @@ set corner   $::env(CORNER)
 # ----------------------------------------------------------------------------
 
 # Insertion delay of clk_core at the slow corner, spread of each register
-# from its clock's mean, slew at every pin of the trees, and the lead of
-# each SRAM clock pin over the registers round it
+# from its clock's mean, slew at every pin of the trees, and, at the slow
+# corner, the lead of each SRAM clock pin over the registers round it. The
+# lead shrinks with the cell delays, so the fast corner only reports it.
 set max_insertion   3.0
 set max_from_mean   0.30
 set max_slew        0.15
@@ -177,6 +178,10 @@ foreach iterm $sram_pins {
     continue
   }
   set lead [expr {$sum / $count - [value $iterm arrival_max_rise]}]
+  if {$corner ne "slow"} {
+    puts [format "%-5s %s leads %d registers by %.3f ns" $corner [pin_name $iterm] $count $lead]
+    continue
+  }
   result [expr {$lead >= [lindex $sram_lead_range 0] && $lead <= [lindex $sram_lead_range 1]}] \
     [format "%s %s leads %d registers by %.3f ns (%.2f to %.2f)" $corner [pin_name $iterm] $count $lead {*}$sram_lead_range]
 }
