@@ -8,13 +8,13 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack signoff eqcheck
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack signoff equivalence
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early eqcheck
+ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early equivalence
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage

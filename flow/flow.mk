@@ -202,6 +202,6 @@ doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
 # Equivalence of the synthesized netlist to the RTL
 # ----------------------------------------------------------------------------
 
-.PHONY: eqcheck
-eqcheck: $(OUT)/synth.v
+.PHONY: equivalence
+equivalence: $(OUT)/synth.v
 	$(call EQUIV_CMD,$(DESIGN_JSON),$(OUT))
