@@ -29,7 +29,7 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 # ----------------------------------------------------------------------------
 
 
-# EQUIV ARGS: design description, netlist folder. eqcheck refuses inputs in
+# EQUIV ARGS: design description, output folder, netlist. eqcheck refuses inputs in
 # its working folder and paths through links, so it runs in the real folder
 # with its inputs one below.
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -43,7 +43,7 @@ define EQUIV_CMD
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top rcp $(addprefix --lib ,$(STDCELL_SLOW) $(SRAM_SLOW)) -o $(EQ_DIR)/in/ref.v \
 	  --findings $(EQ_DIR)/in/ref.findings $$(python3 flow/rtl_files.py $(1)) > $(EQ_DIR)/ref.log 2>&1
-	cp $(2)/synth.v $(EQ_DIR)/in/net.v
+	cp $(3) $(EQ_DIR)/in/net.v
 	cp -r $(2)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -57,6 +57,7 @@ define EQUIV_CMD
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_rx', 'clk_ring']" \
 	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 3000" \
 	  "threads: $(NUM_CORES)" \
