@@ -199,9 +199,16 @@ doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
 	python3 flow/picture.py $(OUT)/placed.def $@ 1200
 
 # ----------------------------------------------------------------------------
-# Equivalence of the synthesized netlist to the RTL
+# Equivalence of the last netlist to the RTL
 # ----------------------------------------------------------------------------
 
+# The placed netlist holds the scan flops, compared with scan_en and test_mode
+# at 0; the CI flow ends at placement.
+EQUIV_NETLIST ?= $(OUT)/placed.v
+
+$(OUT)/placed.v: $(OUT)/placed.def
+	DB_IN=$(OUT)/placed.odb VERILOG_OUT=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
+
 .PHONY: equivalence
-equivalence: $(OUT)/synth.v
-	$(call EQUIV_CMD,$(DESIGN_JSON),$(OUT))
+equivalence: $(EQUIV_NETLIST)
+	$(call EQUIV_CMD,$(DESIGN_JSON),$(OUT),$(EQUIV_NETLIST))
