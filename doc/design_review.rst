@@ -142,8 +142,9 @@ runs are named by their plusargs (for example test=resets).
      - The magnitude keeps 17 bits through the CA-CFAR and the 3x3
        comparison. The row buffers hold the two upper bits of each entry in
        flops beside the SRAM.
-     - the detector's directed scene with those two targets (not yet in the
-       top-level testbench)
+     - test=overflow (a directed scene with stored samples of 10,000 and
+       15,000 in range bins 20 and 21 on all four antennas; the detection and
+       the new track must be at range bin 21)
    * - R14
      - The window moved from the engines' first stage into the ingest (an
        architecture change, reviewed again). Windowing at the ingest stores
@@ -164,5 +165,4 @@ runs are named by their plusargs (for example test=resets).
        clk_rx cycles (3 x 16.026 ns = 48.08 ns).
      - low
      - The minimum is 50 ns.
-     - test=reset_rx at the minimum length (the testbench still applies
-       48 ns, which is shorter than the minimum)
+     - test=reset_rx at the minimum length of 50 ns
