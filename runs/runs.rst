@@ -12,6 +12,7 @@ Range-Doppler-angle cube processor: runs
 Each run that decided something is listed below with the stage it reached.
 Slack is the worst at the slow corner (1.08 V, 125 C) in mode func, with 5%
 OCV and 3% setup uncertainty, and with ideal clocks before the clock tree.
+Hold is the worst of the slow and fast corners once the tree is built.
 Area is the standard-cell area. A dash means that the stage did not produce
 the figure. Each run has a record of its own in this folder.
 
@@ -26,6 +27,9 @@ place-2     placement    RTL 19d48eb,            +0.417    0.000     -0.684    \
                          flow 91f03f1
 synth-2     synthesis    RTL eef33f7             -2.51     -2,390    \-        \-        \-     1.636
 place-3     placement    RTL and flow c6fb9c8    +0.583    0.000     -0.684    \-        \-     1.95
+cts-2       clock tree   RTL 1e98d7f             +0.124    0.000     +0.100    \-        \-     \-
+final-1     GDS          RTL 1e98d7f             +0.983    0.000     -0.536    0         0      \-
+route-4     global rte   RTL eef33f7             +0.401    0.000     +0.100    133       \-     2.021
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 The placed area holds the scan flops and the buffers of placement repair
