@@ -60,5 +60,8 @@ place-slack: $(OUT)/placed.def
 # Sign-off: every check
 # ----------------------------------------------------------------------------
 
-signoff:
+# Rebuilds from synthesis to GDS, then runs the project's own checks of the
+# final layout and every check of the sign-off command.
+signoff: gds
+	$(MAKE) --no-print-directory clock-report scan-sim
 	$(SIGNOFF) run $(CONFIG) -j 8
