@@ -31,14 +31,16 @@ FLOORPLAN_HOOKS = flow/config.mk flow/tracks.tcl flow/route_layers.tcl flow/scan
                   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_HOOKS     = flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/read_registers.tcl flow/place_repair.tcl
 CTS_HOOKS       = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc
-ROUTE_HOOKS     = flow/config_route.mk flow/route_pre.tcl tools/route_post.tcl tools/trunk_layers.tcl flow/route_layers.tcl flow/check_route.py
+GLOBAL_HOOKS    = flow/config_route.mk flow/route_pre.tcl tools/trunk_layers.tcl flow/route_layers.tcl
+DETAIL_HOOKS    = flow/config_route.mk tools/route_post.tcl
 
 $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/rcp_func.sdc,$(CORE_PERIOD_NS)))
 $(eval $(call content_stamp,floorplan,$(OUT)/synth.v $(FLOORPLAN_HOOKS) constraints/rcp_func.sdc tools/tools.mk,))
 $(eval $(call content_stamp,place,$(OUT)/floorplan.def $(PLACE_HOOKS) flow/config.mk,))
 $(eval $(call content_stamp,scan,$(OUT)/placed.def flow/scan_stitch.tcl,))
 $(eval $(call content_stamp,cts,$(OUT)/scanned.def $(CTS_HOOKS),))
-$(eval $(call content_stamp,route,$(OUT)/cts.def $(ROUTE_HOOKS),))
+$(eval $(call content_stamp,global_route,$(OUT)/cts.def $(GLOBAL_HOOKS),))
+$(eval $(call content_stamp,route,$(OUT)/global_route.log $(DETAIL_HOOKS),))
 $(eval $(call content_stamp,final,$(OUT)/routed.def flow/config_route.mk flow/gds_pins.py,))
 
 # ----------------------------------------------------------------------------
@@ -118,18 +120,39 @@ $(OUT)/cts.def: $(STAMPS)/cts.hash
 	done
 
 # ----------------------------------------------------------------------------
-# Routing: global, then detailed only without overflow
+# Global routing and its gate
+# ----------------------------------------------------------------------------
+
+# The gate passes a miss that signoff/pending lists, so CI runs the flow as
+# far as it goes; detailed routing still refuses any overflow.
+GLOBAL_ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/rcp/base/5_1_grt.log
+
+.PHONY: global-route
+global-route: $(OUT)/global_route_check.txt
+
+$(OUT)/global_route.log: $(STAMPS)/global_route.hash
+	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(OUT)/global_routed.sdc
+	DB_IN=$(OUT)/global_routed.odb CORNER=slow PARASITICS=global REPORT_OUT=$(OUT)/global_route_timing_slow.rpt \
+	  $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null
+	cp $(GLOBAL_ROUTE_LOG) $@
+
+$(OUT)/global_route_check.txt: $(OUT)/global_route.log flow/check_route.py signoff/pending
+	python3 flow/check_route.py $(OUT)/global_route.log $(OUT)/global_route_timing_slow.rpt > $@.new; \
+	  status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Detailed routing, only without overflow
 # ----------------------------------------------------------------------------
 
 .PHONY: route
 route: $(OUT)/routed.def
 
-$(OUT)/routed.def: $(STAMPS)/route.hash
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_1_grt
-	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
-	DB_IN=$(OUT)/global_routed.odb CORNER=slow PARASITICS=global REPORT_OUT=$(OUT)/global_route_timing_slow.rpt \
-	  $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null
-	python3 flow/check_route.py $(FLOW_WORK)/logs/ihp-sg13g2/rcp/base/5_1_grt.log $(OUT)/global_route_timing_slow.rpt
+$(OUT)/routed.def: $(STAMPS)/route.hash $(OUT)/global_route_check.txt
+	python3 flow/check_route.py --detailed $(OUT)/global_route.log $(OUT)/global_route_timing_slow.rpt
+	cp $(OUT)/global_routed.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(OUT)/global_routed.sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(OUT)/routed.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(OUT)/routed.sdc
