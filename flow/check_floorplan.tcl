@@ -29,6 +29,9 @@ set min_halo         10.0
 # Wire budget of the SRAM read stage: register within 100 um of its pin
 set max_read_distance 100.0
 set corridor_width   {80.0 140.0}
+# Vertical way across the channel between the west end bank and the row
+# buffers, kept free of cells over the bank's height
+set min_west_channel 115.0
 set corridor_offset  {400.0 600.0}
 set pin_layers       {Metal2 Metal4}
 set max_layer        Metal5
@@ -231,6 +234,38 @@ foreach inst $other_srams {
   lappend where "[$inst getName] [expr {$west ? "west" : "east"}]"
 }
 check channel_srams [expr {$channel_ok && [llength $other_srams] == 3}] [join $where {, }]
+
+# West channel: from the west end bank to the nearest SRAM east of it
+set west_ok 0
+set west_detail "no west end bank"
+dict for {number inst} $banks {
+  set box [$inst getBBox]
+  if {$number < 8 && [$inst getOrient] ne "R0" && [um [$box xMin]] - $core_lx < 2.0} {
+    set west_x [$die xMax]
+    foreach other $other_srams {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set west_x [expr {min($west_x, [$other_box xMin])}]
+      }
+    }
+    set west_cells 0
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+        continue
+      }
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > [$box xMax] && [$cell_box xMin] < $west_x
+          && [$cell_box yMax] > [$box yMin] && [$cell_box yMin] < [$box yMax]} {
+        incr west_cells
+      }
+    }
+    set width [um [expr {$west_x - [$box xMax]}]]
+    set west_ok [expr {$width >= $min_west_channel && $west_cells == 0}]
+    set west_detail [format "%.1f um from bank %d to the row buffers (at least %.0f), %d cells in it" \
+                       $width $number $min_west_channel $west_cells]
+  }
+}
+check west_channel $west_ok $west_detail
 
 # ----------------------------------------------------------------------------
 # Pin corridors: the widest gap of each strip, after its third bank

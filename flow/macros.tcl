@@ -29,8 +29,10 @@ set bank_gap        20.0
 set corridor_width  100.0
 set halo            12.0
 # Row buffers of the detector stand this far east of the west end bank, and
-# this far apart, pin edge to pin edge
-set row_buffer_gap   60.0
+# this far apart, pin edge to pin edge. Beside the end bank this gap is the
+# only vertical way across the channel for Metal2 and Metal4; at 60 um it
+# overflowed (run route-4).
+set row_buffer_gap   120.0
 set row_buffer_pitch 80.0
 
 # ----------------------------------------------------------------------------
@@ -137,3 +139,25 @@ place_sram $upper $x [expr {$channel_y + $row_buffer_pitch / 2.0}] R0 $halo
 set list_inst [lindex $det_list 0]
 set y [expr {$channel_y + $bank_height / 2.0 + 2 * $halo + $row_height}]
 place_sram $list_inst [expr {$core_ux - [sram_width $list_inst]}] $y MX $halo
+
+# ----------------------------------------------------------------------------
+# Keep-outs for through routes
+# ----------------------------------------------------------------------------
+
+# No cells in the channel between the west end bank and the row buffers,
+# over the height of the row buffers, so that its tracks stay free for the
+# wires that cross the channel there. The keep-out reaches the row buffers,
+# which closes the mouth of the gap between them too.
+set bank_7 [[dict get $banks 7] getBBox]
+set west_channel [list [expr {[$bank_7 xMax] + round($halo * $dbu)}] [expr {[[$lower getBBox] yMin] - round($halo * $dbu)}] \
+                       [[$lower getBBox] xMin] [expr {[[$upper getBBox] yMax] + round($halo * $dbu)}]]
+odb::dbBlockage_create $block {*}$west_channel
+
+# Wires into the detection list's west pins turn round its north-west corner,
+# where the gcells beside its edge have few tracks; the corner is kept free
+# of cells.
+set corner_width 60.0
+set list_box [$list_inst getBBox]
+set list_corner [list [expr {[$list_box xMin] - round(($halo + $corner_width) * $dbu)}] [expr {[$list_box yMin] - round($halo * $dbu)}] \
+                      [expr {[$list_box xMin] - round($halo * $dbu)}] [expr {[$list_box yMax] + round(($halo + 30.0) * $dbu)}]]
+odb::dbBlockage_create $block {*}$list_corner

@@ -102,6 +102,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hard placement blockages of the floorplan; the soft ones are the halos
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # The pin corridor is the widest gap between the banks of a strip
 proc corridor_centre {banks} {
   set banks [lsort -integer -index 0 $banks]
@@ -134,7 +143,7 @@ set total 0.0
 for {set i 0} {$i < $columns} {incr i} {
   set left [expr {$x0 + $i * $step}]
   set free $inner_height
-  foreach keep [concat $keep_outs $pin_zones] {
+  foreach keep [concat $keep_outs $pin_zones $blocked] {
     lassign $keep kx0 ky0 kx1 ky1
     if {$kx0 < $left + $step && $kx1 > $left} {
       set free [expr {$free - max(0, min($ky1, $inner_uy) - max($ky0, $inner_ly))}]
