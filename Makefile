@@ -8,13 +8,14 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack signoff equivalence
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack scan-sim-global signoff equivalence
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early equivalence
+ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early \
+    scan cts global-route scan-sim-global equivalence
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -55,6 +56,13 @@ engine-benches:
 place-slack: $(OUT)/placed.def
 	python3 flow/check_slack.py place signoff/pending \
 	  func=$(OUT)/placed_timing_func.rpt shift=$(OUT)/placed_timing_shift.rpt
+
+# ----------------------------------------------------------------------------
+# Scan shift on the globally routed netlist, while detailed routing waits
+# ----------------------------------------------------------------------------
+
+scan-sim-global: $(OUT)/global_routed.v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(OUT)/global_routed.v
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check

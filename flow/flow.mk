@@ -225,12 +225,15 @@ doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
 # Equivalence of the last netlist to the RTL
 # ----------------------------------------------------------------------------
 
-# The placed netlist holds the scan flops, compared with scan_en and test_mode
-# at 0; the CI flow ends at placement.
-EQUIV_NETLIST ?= $(OUT)/placed.v
+# The globally routed netlist holds the scan chains, the clock tree and the
+# repair buffers, compared with scan_en and test_mode at 0.
+EQUIV_NETLIST ?= $(OUT)/global_routed.v
 
 $(OUT)/placed.v: $(OUT)/placed.def
 	DB_IN=$(OUT)/placed.odb VERILOG_OUT=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
+
+$(OUT)/global_routed.v: $(OUT)/global_route.log
+	DB_IN=$(OUT)/global_routed.odb VERILOG_OUT=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST)
