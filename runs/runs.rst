@@ -30,6 +30,7 @@ place-3     placement    RTL and flow c6fb9c8    +0.583    0.000     -0.684    \
 cts-2       clock tree   RTL 1e98d7f             +0.124    0.000     +0.100    \-        \-     \-
 final-1     GDS          RTL 1e98d7f             +0.983    0.000     -0.536    0         0      \-
 route-4     global rte   RTL eef33f7             +0.401    0.000     +0.100    133       \-     2.021
+route-11    global rte   flow 966f542            +0.211    0.000     +0.219    6         \-     2.013
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 The placed area holds the scan flops and the buffers of placement repair
