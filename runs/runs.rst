@@ -31,6 +31,7 @@ cts-2       clock tree   RTL 1e98d7f             +0.124    0.000     +0.100    \
 final-1     GDS          RTL 1e98d7f             +0.983    0.000     -0.536    0         0      \-
 route-4     global rte   RTL eef33f7             +0.401    0.000     +0.100    133       \-     2.021
 route-11    global rte   flow 966f542            +0.211    0.000     +0.219    6         \-     2.013
+flow4-b     global rte   flow b057d21            +0.369    0.000     +0.191    4         \-     \-
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 The placed area holds the scan flops and the buffers of placement repair
