@@ -24,7 +24,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 # Pairs spread evenly, since each strap's via stacks close Metal2 to Metal5
-# under it in every row; the rails' drop between straps stays under 0.1 mV.
+# under it in every row.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -spacing 35.6 -extend_to_boundary
 
