@@ -19,12 +19,24 @@ via stacks.
 2 Fix and trial
 ===============
 
-The flow, its reports, synthesis and the equivalence job now read the kit's
-SRAM Liberty (commits ce77128, 92c07ad). A trial in the same run also drew the
-via stacks from the rails to the straps at minimum width (commit b057d21),
-which was taken back (commit 4f58907), because variants of the same grid gave
-2 to 7 tracks of overflow, so the gain is within run-to-run spread, and the
-stacks then have one cut a level with electromigration unchecked.
+The flow, its reports, synthesis and the equivalence job were made to read
+the kit's SRAM Liberty (commits ce77128, 92c07ad). A trial in the same run
+also drew the via stacks from the rails to the straps at minimum width (commit
+b057d21), which was taken back (commit 4f58907), because variants of the same
+grid gave 2 to 7 tracks of overflow, so the gain is within run-to-run spread,
+and the stacks then have one cut a level with electromigration unchecked.
+
+A CI run on a clean checkout of the kit's Liberty with the full-width grid
+then failed at the placed-slack check:
+
+::
+
+    FAIL place_setup_slack_shift: -0.882 ns and not in signoff/pending
+
+The path is a recovery check from rst_core_n through a chain of slew buffers
+to u_bank_12 in shift mode, which the earlier placements did not have. The
+Liberty change was therefore taken back too (commits 3beadc8, e66ccf2) until
+that path is understood, and the flow is back at the state of run route-11.
 
 3 Result
 ========
