@@ -45,7 +45,12 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "ex
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global    { estimate_parasitics -global_routing }
-  extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extracted {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $::env(DB_IN)]_$corner.spef
+    write_spef $spef
+    read_spef $spef
+  }
 }
 
 set block [ord::get_db_block]

@@ -37,7 +37,12 @@ source $platform/setRC.tcl
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global    { estimate_parasitics -global_routing }
-  extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extracted {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $::env(DB_IN)]_$corner.spef
+    write_spef $spef
+    read_spef $spef
+  }
 }
 
 # ----------------------------------------------------------------------------
