@@ -250,12 +250,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set source [lindex $elements end]
       set latch [new_cell $lockup_cell "scan_lockup_$chain\_$lockups" [centre_x $source] [centre_y $source]]
       set tie [new_cell $tie_cell "scan_lockup_tie_$chain\_$lockups" [centre_x $source] [centre_y $source]]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain\_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain\_$lockups\_high"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [[$block findBTerm $previous_domain] getNet]
-      set previous [odb::dbNet_create $block "scan_lockup_$chain\_$lockups"]
+      set previous [odb::dbNet_create $block "scan_lockup_$chain\_$lockups\_q"]
       [$latch findITerm Q] connect $previous
       lappend elements $latch
       puts $chain_file "lockup $chain [$latch getName] $previous_domain"
