@@ -50,3 +50,19 @@ define SCAN_SIM_RUN
 	  status=$$?; grep -E '^(PASS|FAIL)|rror' $(2) | head -12; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(2) || grep -q '^FAIL' $(2); then echo "FAIL: $(2)"; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset on a netlist
+# ----------------------------------------------------------------------------
+
+# RESET_X_SIM_RUN ARGS: netlist, log
+define RESET_X_SIM_RUN
+	$(MAKE) --no-print-directory $(SCAN_CELL_MODELS)
+	poppy sim --threads $(SIM_THREADS) --top reset_x_tb --timescale 1ns/1ps +define+FUNCTIONAL -nospecify \
+	  $(CELL_MODELS)/sg13g2_udp.v -v $(SCAN_CELL_MODELS) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+	  $(1) tests/reset_x_tb.sv > $(2) 2>&1; \
+	  status=$$?; grep -iE '^(PASS|FAIL|after reset|idle for)|error' $(2) | head -24; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(2) || grep -q '^FAIL' $(2); then echo "FAIL: $(2)"; exit 1; fi
+endef
