@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack scan-sim-global signoff equivalence
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack scan-sim-global reset-x signoff equivalence
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -63,6 +63,15 @@ place-slack: $(OUT)/placed.def
 
 scan-sim-global: $(OUT)/global_routed.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(OUT)/global_routed.v
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset, from X, on the final netlist
+# ----------------------------------------------------------------------------
+
+RESET_X_NETLIST ?= $(OUT)/final.v
+
+reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
+	$(call RESET_X_SIM_RUN,$(RESET_X_NETLIST),$(SIM_DIR)/reset_x.log)
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check
