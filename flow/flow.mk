@@ -182,6 +182,20 @@ $(OUT)/final.gds: $(OUT)/final.def
 	$(PYTHON_EXE) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@ $$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(OUT)/final.def)
 
 # ----------------------------------------------------------------------------
+# Gate of the final layout
+# ----------------------------------------------------------------------------
+
+# As at global routing, a miss that signoff/pending lists passes. A check
+# that cannot run fails, and so does the script's own exit status.
+.PHONY: check-final
+check-final: $(OUT)/final.def
+	DB_IN=$(OUT)/final.odb DRC_OUT=$(OUT)/final_drc.rpt $(PNR_SCRIPT) flow/check_final.tcl > $(OUT)/final_check.log 2>&1; \
+	  status=$$?; \
+	  python3 flow/check_final.py $(OUT)/final_check.log \
+	    slow=$(OUT)/final_timing_slow.rpt fast=$(OUT)/final_timing_fast.rpt || exit 1; \
+	  [ $$status = 0 ] || { echo "FAIL: flow/check_final.tcl exited with $$status ($(OUT)/final_check.log)"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Clock tree figures and scan shift on the final layout
 # ----------------------------------------------------------------------------
 

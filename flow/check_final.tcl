@@ -1,0 +1,295 @@
+# ----------------------------------------------------------------------------
+# check_final.tcl : constraints, macros, supply and wiring of the final layout
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set libraries [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib]
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(DB_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# One line a check: "check NAME COUNT DETAIL", COUNT being the number of
+# faults, or "check NAME error REASON" where the check could not run.
+proc report {name body} {
+  if {[catch {uplevel 1 $body} result]} {
+    puts "check $name error [string map {\n { }} $result]"
+  } else {
+    lassign $result count detail
+    puts "check $name $count $detail"
+  }
+}
+
+proc first {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  set shown [join [lrange $items 0 4] {, }]
+  return [expr {[llength $items] > 5 ? ": $shown, ..." : ": $shown"}]
+}
+
+# ----------------------------------------------------------------------------
+# Object queries of the SDC
+# ----------------------------------------------------------------------------
+
+# Each pattern of a query is looked up again on its own, so that a list with
+# one wrong name is still found. A query with -quiet may match nothing.
+namespace eval sdc_queries {
+  variable commands {get_ports get_pins get_cells get_nets get_clocks}
+  variable unmatched {}
+}
+
+proc sdc_queries::checked {command args} {
+  variable unmatched
+  set options {}
+  set patterns {}
+  set quiet 0
+  set of_objects 0
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    switch -- $word {
+      -quiet      { set quiet 1 }
+      -of_objects { set of_objects 1; lappend options $word [lindex $args [incr i]] }
+      -filter - -hsc { lappend options $word [lindex $args [incr i]] }
+      default {
+        if {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
+    }
+  }
+  set found [::sdc_queries::original_$command {*}$args]
+  if {$quiet} {
+    return $found
+  }
+  if {$of_objects || [llength $patterns] == 0} {
+    if {[llength $found] == 0} {
+      lappend unmatched "$command $args"
+    }
+  } else {
+    foreach pattern $patterns {
+      if {[llength [::sdc_queries::original_$command {*}$options -quiet $pattern]] == 0} {
+        lappend unmatched "$command $pattern"
+      }
+    }
+  }
+  return $found
+}
+
+proc sdc_queries::wrap {} {
+  variable commands
+  variable unmatched {}
+  foreach command $commands {
+    rename ::$command ::sdc_queries::original_$command
+    interp alias {} $command {} ::sdc_queries::checked $command
+  }
+}
+
+proc sdc_queries::unwrap {} {
+  variable commands
+  foreach command $commands {
+    interp alias {} $command {}
+    rename ::sdc_queries::original_$command ::$command
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Modes: unmatched queries and unconstrained endpoints
+# ----------------------------------------------------------------------------
+
+# Each mode gets a scene of its own, so that the second SDC is read into an
+# empty mode and check_setup sees one mode at a time.
+set mode_sdcs [list func constraints/rcp_func.sdc shift constraints/rcp_shift.sdc]
+if {[info exists ::env(MODE_SDCS)]} {
+  set mode_sdcs $::env(MODE_SDCS)
+}
+set ::clock_tree_built 1
+
+set sdc_read {}
+foreach {mode sdc} $mode_sdcs {
+  set_mode $mode
+  define_scene $mode -mode $mode -liberty $libraries
+  sdc_queries::wrap
+  set status [catch {source $sdc} message]
+  sdc_queries::unwrap
+  if {$status} {
+    dict set sdc_read $mode [list error "$sdc: $message"]
+  } else {
+    set_propagated_clock [all_clocks]
+    dict set sdc_read $mode [list ok $sdc_queries::unmatched]
+  }
+}
+
+foreach {mode sdc} $mode_sdcs {
+  lassign [dict get $sdc_read $mode] state found
+  report final_sdc_unmatched_$mode {
+    if {$state eq "error"} {
+      error $found
+    }
+    list [llength $found] "queries in $sdc that match nothing[first $found]"
+  }
+}
+
+# check_setup prints a count and, with -verbose, one indented name a line.
+# Every line must be one of these, and the names must add up to the count.
+foreach {mode sdc} $mode_sdcs {
+  report final_unconstrained_$mode {
+    if {[lindex [dict get $sdc_read $mode] 0] eq "error"} {
+      error "$sdc was not read"
+    }
+    set_scene $mode
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set count 0
+    set endpoints {}
+    foreach line [split $text \n] {
+      if {[string trim $line] eq ""} {
+        continue
+      } elseif {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+        continue
+      } elseif {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+        lappend endpoints $endpoint
+      } else {
+        error "unparsed line of check_setup: $line"
+      }
+    }
+    if {[llength $endpoints] != $count} {
+      error "check_setup counts $count unconstrained endpoints and names [llength $endpoints]"
+    }
+    list $count "unconstrained endpoints with $sdc[first $endpoints]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros: fixed, inside the core, on grid, apart
+# ----------------------------------------------------------------------------
+
+report final_macros {
+  set core [$block getCoreArea]
+  set grid_step [expr {0.005 * $dbu}]
+  if {$grid_step != round($grid_step)} {
+    error "the manufacturing grid of 0.005 um is no whole number of $dbu database units"
+  }
+  set grid_step [expr {round($grid_step)}]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macros [list $name {*}$edges]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults [format "%s outside the core (%.3f %.3f %.3f %.3f um)" $name \
+                        {*}[lmap edge $edges {expr {$edge / double($dbu)}}]]
+    }
+    foreach edge [concat [$inst getLocation] $edges] {
+      if {$edge % $grid_step} {
+        lappend faults "$name off the grid at [expr {$edge / double($dbu)}] um"
+        break
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    error "no macro in the block"
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    lassign [lindex $macros $i] name x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      lassign [lindex $macros $j] other u0 v0 u1 v1
+      if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+  }
+  list [llength $faults] "of [llength $macros] macros[first $faults]"
+}
+
+# ----------------------------------------------------------------------------
+# Supply pins on VDD and VSS
+# ----------------------------------------------------------------------------
+
+report final_supply {
+  set supply_nets {POWER VDD GROUND VSS}
+  set pins 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net  [$iterm getNet]
+      set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$net eq "NULL"} {
+        lappend faults "$pin unconnected"
+      } elseif {[$net getName] ne [dict get $supply_nets $kind] || [$net getSigType] ne $kind} {
+        lappend faults "$pin ([string tolower $kind]) on [$net getName]"
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no supply pin in the block"
+  }
+  list [llength $faults] "of $pins supply pins off VDD or VSS[first $faults]"
+}
+
+# ----------------------------------------------------------------------------
+# Signal nets without wire
+# ----------------------------------------------------------------------------
+
+# Only a net without any wire is found. A wire that stops short of a pin is
+# not, and the router's DRC check does not report it either.
+report final_unrouted {
+  set nets 0
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    incr nets
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire length] == 0} {
+      lappend open [$net getName]
+    }
+  }
+  list [llength $open] "of $nets signal nets of two or more pins have no wire[first $open]"
+}
+
+# ----------------------------------------------------------------------------
+# Router DRC on the final database
+# ----------------------------------------------------------------------------
+
+report final_router_drc {
+  drt::check_drc -output_file $::env(DRC_OUT) -marker_name final_check
+  set category [$block findMarkerCategory final_check]
+  if {$category eq "NULL"} {
+    error "the DRC check stored no markers under final_check"
+  }
+  set kinds {}
+  foreach marker [$category getAllMarkers] {
+    dict incr kinds [[$marker getCategory] getName]
+  }
+  set count [llength [$category getAllMarkers]]
+  list $count "router DRC violations, report $::env(DRC_OUT)[first [lmap {kind number} $kinds {string cat "$number $kind"}]]"
+}
