@@ -84,6 +84,16 @@ set_output_delay {*}$ring_clock -max 25.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_out]
 
 # ----------------------------------------------------------------------------
+# Scan inputs, north (clk_core)
+# ----------------------------------------------------------------------------
+
+# Every chain starts on a core register. In func the scan flops take D, so
+# scan_in reaches only deselected scan inputs; it keeps the north edge's
+# budget so that no path is left untimed.
+set_input_delay  {*}$core_clock -max 3.6 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+
+# ----------------------------------------------------------------------------
 # Crossings between clocks
 # ----------------------------------------------------------------------------
 
@@ -110,6 +120,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # synchronizer. Bound as above.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Receiver and ring clocks: no functional path joins them. A scan chain that
+# passes from one to the other through its lockup latch makes the only paths,
+# which are shift paths, so they are bounded as the other crossings are.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rx]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_ring]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

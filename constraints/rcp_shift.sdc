@@ -69,14 +69,28 @@ set_input_delay  {*}$ring_clock -min 0.0  [get_ports ring_in]
 set_output_delay {*}$ring_clock -max 10.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_out]
 
-# Scan ports: a chain may start and end in any of the three domains
+# Scan ports: every chain starts and ends on core registers
 set scan_inputs  [get_ports {scan_in[*] scan_en test_mode}]
 set scan_outputs [get_ports {scan_out[*]}]
-foreach clock [list $core_clock $rx_clock $ring_clock] {
-  set_input_delay  {*}$clock -add_delay -max 10.0 $scan_inputs
-  set_input_delay  {*}$clock -add_delay -min 0.0  $scan_inputs
-  set_output_delay {*}$clock -add_delay -max 10.0 $scan_outputs
-  set_output_delay {*}$clock -add_delay -min 0.0  $scan_outputs
+set_input_delay  {*}$core_clock -max 10.0 $scan_inputs
+set_input_delay  {*}$core_clock -min 0.0  $scan_inputs
+set_output_delay {*}$core_clock -max 10.0 $scan_outputs
+set_output_delay {*}$core_clock -min 0.0  $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Functional crossings
+# ----------------------------------------------------------------------------
+
+# Every scan flop takes SCD while scan_en is high, so data that crosses
+# between clocks into a D input is not taken. Its hold is false, as in func.
+# The chains' own crossings go through lockup latches into SCD and stay timed.
+set data_inputs [get_pins */D]
+foreach launch {clk_core clk_rx clk_ring} {
+  foreach capture {clk_core clk_rx clk_ring} {
+    if {$launch ne $capture} {
+      set_false_path -hold -from [get_clocks $launch] -through $data_inputs -to [get_clocks $capture]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -193,7 +193,7 @@ proc pin_location {bterm} {
 }
 
 set test_mode [[$block findBTerm test_mode] getNet]
-set domain_order {clk_ring clk_rx clk_core}
+set domain_order {clk_core clk_ring clk_rx}
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -217,6 +217,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[dict exists $segments $domain] && $domain ni [lmap item $order {lindex $item 0}]} {
       lappend order [list $domain [u_order [dict get $segments $domain] $band]]
     }
+  }
+
+  # The core registers are split round the other domains, so that every
+  # chain starts and ends on clk_core, which the shift mode's port budgets
+  # count from
+  if {[llength $order] > 1 && [lindex $order 0 0] eq "clk_core"} {
+    set core [lindex $order 0 1]
+    set half [expr {[llength $core] / 2}]
+    set order [concat [list [list clk_core [lrange $core 0 [expr {$half - 1}]]]] \
+                      [lrange $order 1 end] \
+                      [list [list clk_core [lrange $core $half end]]]]
   }
 
   # The last flop may not be a first stage: move it back past any
