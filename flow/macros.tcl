@@ -78,6 +78,14 @@ proc place_sram {inst x y orient halo} {
   set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+  # Placement snaps the pins to the tracks, which can push a bank at the
+  # core's east edge 0.42 um past it, so such a bank steps back a site
+  while {[[$inst getBBox] xMax] > [$core xMax]} {
+    set x [expr {$x - $site_width}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
   $inst setPlacementStatus FIRM
   set width [expr {round($halo * [$block getDbUnitsPerMicron])}]
   odb::dbBox_create $inst $width $width $width $width
