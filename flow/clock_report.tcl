@@ -39,7 +39,7 @@ read_db $::env(DB_IN)
 set ::clock_tree_built 1
 source constraints/rcp_func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
 switch $parasitics {
@@ -49,6 +49,11 @@ switch $parasitics {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file rootname $::env(DB_IN)]_$corner.spef
     write_spef $spef
+
+    # The rules are nominal. Sign-off's slow corner takes 1.12 times their
+    # capacitance and its fast corner 0.88 times, and so do these reports.
+    set scale [expr {$corner eq "slow" ? "1.12" : "0.88"}]
+    exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef
     read_spef $spef
   }
 }

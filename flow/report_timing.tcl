@@ -14,7 +14,7 @@ read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(DB_IN)
 read_sdc $mode_sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORT_OUT)
