@@ -8,6 +8,7 @@
 # margin as after the tree, by laypnr's own repair_routed_timing.
 # The flow drops HOLD_SLACK_MARGIN before this stage, so its value is given
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/wire_rc.tcl
 set hold_margin 0.1
 repair_routed_timing -hold_margin $hold_margin \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
