@@ -31,8 +31,10 @@ FLOORPLAN_HOOKS = flow/config.mk flow/tracks.tcl flow/route_layers.tcl flow/scan
                   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_HOOKS     = flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/read_registers.tcl flow/place_repair.tcl
 CTS_HOOKS       = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc
-GLOBAL_HOOKS    = flow/config_route.mk flow/route_pre.tcl tools/trunk_layers.tcl flow/route_layers.tcl
-DETAIL_HOOKS    = flow/config_route.mk tools/route_post.tcl
+GLOBAL_HOOKS    = flow/config_route.mk flow/route_pre.tcl tools/trunk_layers.tcl flow/route_layers.tcl \
+                  flow/wire_rc.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc
+DETAIL_HOOKS    = flow/config_route.mk tools/route_post.tcl flow/wire_rc.tcl flow/eco.tcl \
+                  constraints/rcp_flow.sdc constraints/rcp_func.sdc
 
 $(eval $(call content_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/rcp_func.sdc,$(CORE_PERIOD_NS)))
 $(eval $(call content_stamp,floorplan,$(OUT)/synth.v $(FLOORPLAN_HOOKS) constraints/rcp_func.sdc tools/tools.mk,))
@@ -41,7 +43,8 @@ $(eval $(call content_stamp,scan,$(OUT)/placed.def flow/scan_stitch.tcl,))
 $(eval $(call content_stamp,cts,$(OUT)/scanned.def $(CTS_HOOKS),))
 $(eval $(call content_stamp,global_route,$(OUT)/cts.def $(GLOBAL_HOOKS),))
 $(eval $(call content_stamp,route,$(OUT)/global_route.log $(DETAIL_HOOKS),))
-$(eval $(call content_stamp,final,$(OUT)/routed.def flow/config_route.mk flow/gds_pins.py,))
+$(eval $(call content_stamp,final,$(OUT)/routed.def flow/config_route.mk flow/gds_pins.py \
+  flow/report_stage.tcl flow/wire_rc.tcl,))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -146,6 +149,10 @@ $(OUT)/global_route_check.txt: $(OUT)/global_route.log flow/check_route.py signo
 # Detailed routing, only without overflow
 # ----------------------------------------------------------------------------
 
+# Detailed routing ends with a repair of the routed layout at sign-off's
+# corner parasitics, in rounds of repair and routing
+FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config_route.mk)
+
 .PHONY: route
 route: $(OUT)/routed.def
 
@@ -154,7 +161,10 @@ $(OUT)/routed.def: $(STAMPS)/route.hash $(OUT)/global_route_check.txt
 	cp $(OUT)/global_routed.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(OUT)/global_routed.sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(ORFS_RESULTS)/5_route.odb $(OUT)/routed.odb
+	FILL_CELLS="$(FILL_CELLS)" DB_IN=$(ORFS_RESULTS)/5_route.odb DB_OUT=$(OUT)/routed.odb \
+	  $(PNR_SCRIPT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
+	grep '^round' $(OUT)/eco.log
+	cp $(OUT)/routed.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(OUT)/routed.sdc
 	DB_IN=$(OUT)/routed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
