@@ -44,3 +44,49 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched in the layout; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another, open while the launching clock is low"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
+reason = "Gray pointers of the ingest FIFO, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_ready", "u_ring.ring_stopped"]
+reason = "request and acknowledge toggles and the halves' status levels of the ring handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_rx_n", "rst_ring_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_rx.stage1", "u_rst_rx.stage2", "u_rst_ring.stage1", "u_rst_ring.stage2"]
+modes  = ["func"]
+reason = "each reset port is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ingest.u_fifo.core_ready", "u_ingest.u_fifo.rx_out_of_reset", "u_ring.ring_out_of_reset"]
+modes  = ["func"]
+reason = "a half's out-of-reset level, which the other half of the FIFO or ring handshake takes through a synchronizer before it leaves reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest.u_fifo.memory"]
+reason = "FIFO words, read by the core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.header", "u_ring.data_shift"]
+reason = "request of the ring, held stable until the answer and taken by the core behind the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.answer"]
+reason = "answer data, held stable and taken by the ring behind the synchronized acknowledge toggle"
