@@ -8,14 +8,14 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack scan-sim-global reset-x signoff equivalence
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack reset-x signoff equivalence
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early \
-    scan cts global-route scan-sim-global equivalence
+    scan cts global-route route final check-final gds scan-sim reset-x equivalence
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -58,13 +58,6 @@ place-slack: $(OUT)/placed.def
 	  func=$(OUT)/placed_timing_func.rpt shift=$(OUT)/placed_timing_shift.rpt
 
 # ----------------------------------------------------------------------------
-# Scan shift on the globally routed netlist, while detailed routing waits
-# ----------------------------------------------------------------------------
-
-scan-sim-global: $(OUT)/global_routed.v
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(OUT)/global_routed.v
-
-# ----------------------------------------------------------------------------
 # Control outputs known after reset, from X, on the final netlist
 # ----------------------------------------------------------------------------
 
@@ -78,7 +71,12 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
 # ----------------------------------------------------------------------------
 
 # Rebuilds from synthesis to GDS, then runs the project's own checks of the
-# final layout and every check of the sign-off command.
+# final layout and every check of the sign-off command. Each runs whatever
+# the others find, and the target fails at the end if any of them failed.
 signoff: gds
-	$(MAKE) --no-print-directory clock-report scan-sim
-	$(SIGNOFF) run $(CONFIG) -j 8
+	status=0; \
+	for target in check-final clock-report scan-sim reset-x; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL: make $$target"; status=1; }; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	exit $$status

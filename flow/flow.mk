@@ -249,9 +249,9 @@ doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
 # Equivalence of the last netlist to the RTL
 # ----------------------------------------------------------------------------
 
-# The globally routed netlist holds the scan chains, the clock tree and the
-# repair buffers, compared with scan_en and test_mode at 0.
-EQUIV_NETLIST ?= $(OUT)/global_routed.v
+# The final netlist holds the scan chains, the clock tree and every repair
+# buffer, compared with scan_en and test_mode at 0.
+EQUIV_NETLIST ?= $(OUT)/final.v
 
 $(OUT)/placed.v: $(OUT)/placed.def
 	DB_IN=$(OUT)/placed.odb VERILOG_OUT=$@ $(PNR_SCRIPT) flow/write_netlist.tcl
