@@ -10,15 +10,17 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # ----------------------------------------------------------------------------
 
 define_corners slow fast
+# The kit's SRAM views: the platform's copies give the outputs' load limit
+# in the wrong unit (6.4e-14 pF), which no repair can meet
 foreach lib [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                  $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
                   $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib] {
   read_liberty -corner slow $lib
 }
 foreach lib [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                  $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                  $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
                   $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib] {
   read_liberty -corner fast $lib
 }
@@ -63,10 +65,13 @@ proc net_pins {net} {
 set block [ord::get_db_block]
 read_corners $platform $spef
 for {set round 1} {$round <= 4} {incr round} {
-  set setup [sta::worst_slack -max]
-  set hold  [sta::worst_slack -min]
-  puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns" $round $setup $hold]
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  set setup  [sta::worst_slack -max]
+  set hold   [sta::worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                    + [sta::max_fanout_violation_count]}]
+  puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over limits" \
+          $round $setup $hold $limits]
+  if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
     break
   }
 
@@ -79,6 +84,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.1
   detailed_placement

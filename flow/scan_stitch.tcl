@@ -250,6 +250,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [odb::dbNet_create $block "scan_in_$chain\_buffered"]
   [$buffer findITerm X] connect $previous
 
+  # Timing repair took some of these out on final-2, which left scan_in
+  # wired straight to a scan flop
+  $buffer setDoNotTouch 1
+
   set elements {}
   set previous_domain ""
   set flop_count 0
