@@ -143,10 +143,12 @@ set upper [lindex $row_buffers 1]
 place_sram $lower $x [expr {$channel_y - $row_buffer_pitch / 2.0 - [sram_height $lower]}] MX $halo
 place_sram $upper $x [expr {$channel_y + $row_buffer_pitch / 2.0}] R0 $halo
 
-# The detection list lies on the east end bank's pin-free edge, pins north
+# The detection list lies on the east end bank's pin-free edge, pins north.
+# It stands 20 um in from the core's edge, since wires north and south pass
+# it on the east side too (1 track of overflow there with 10 um).
 set list_inst [lindex $det_list 0]
 set y [expr {$channel_y + $bank_height / 2.0 + 2 * $halo + $row_height}]
-place_sram $list_inst [expr {$core_ux - [sram_width $list_inst]}] $y MX $halo
+place_sram $list_inst [expr {$core_ux - [sram_width $list_inst] - 20.0}] $y MX $halo
 
 # ----------------------------------------------------------------------------
 # Keep-outs for through routes

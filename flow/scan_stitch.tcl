@@ -199,13 +199,35 @@ set domain_order {clk_core clk_ring clk_rx}
 # Stitching
 # ----------------------------------------------------------------------------
 
+# Slices of equal count along the core
+set slices {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+  lappend slices [lrange $by_x $first $last]
+}
+
+# A slice whose flops of a small domain are all synchronizer first stages
+# would end that domain's segment on one, so they join the next slice east,
+# or west from the last, until they meet another flop of their domain
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach domain {clk_ring clk_rx} {
+    set own [lmap inst [lindex $slices $chain] {expr {[dict get $domain_of $inst] eq $domain ? $inst : [continue]}}]
+    if {![llength $own] || [llength [lmap inst $own {expr {[dict exists $first_stages $inst] ? [continue] : $inst}}]]} {
+      continue
+    }
+    set target [expr {$chain < $chain_count - 1 ? $chain + 1 : $chain - 1}]
+    lset slices $chain [lmap inst [lindex $slices $chain] {expr {$inst in $own ? [continue] : $inst}}]
+    lset slices $target [concat [lindex $slices $target] $own]
+    utl::info FLW 545 "chain $chain: [llength $own] first stages of $domain join chain $target"
+  }
+}
+
 set chain_file [open $::env(CHAINS_OUT) w]
 puts $chain_file "# flop or lockup: chain, instance, clock; chain: scan_in, scan_out, flops, lockups"
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-  set slice [lrange $by_x $first $last]
+  set slice [lindex $slices $chain]
 
   # Domains in a fixed order, each once, with a lockup at every change
   set segments {}
@@ -230,17 +252,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                       [list [list clk_core [lrange $core $half end]]]]
   }
 
-  # The last flop may not be a first stage: move it back past any
-  set tail [lindex $order end 1]
-  set end [expr {[llength $tail] - 1}]
-  while {$end > 0 && [dict exists $first_stages [lindex $tail $end]]} {
-    incr end -1
+  # No segment may end on a first stage, since it would then feed a lockup
+  # latch or scan_out as well as its second stage: a flop further back takes
+  # the last place
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set tail [lindex $order $index 1]
+    set end [expr {[llength $tail] - 1}]
+    while {$end > 0 && [dict exists $first_stages [lindex $tail $end]]} {
+      incr end -1
+    }
+    if {[dict exists $first_stages [lindex $tail $end]]} {
+      utl::error FLW 543 "chain $chain holds only synchronizer first stages in its domain [lindex $order $index 0]"
+    }
+    lset order $index 1 [concat [lreplace $tail $end $end] [list [lindex $tail $end]]]
   }
-  if {[dict exists $first_stages [lindex $tail $end]]} {
-    utl::error FLW 543 "chain $chain holds only synchronizer first stages in its last domain"
-  }
-  set tail [concat [lreplace $tail $end $end] [list [lindex $tail $end]]]
-  lset order end 1 $tail
 
   # Scan input buffer at the port
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
