@@ -23,6 +23,7 @@ export FLOW_SDC               = constraints/rcp_flow.sdc
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL       = flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL      = flow/route_again.tcl
 export GLOBAL_ROUTE_ARGS          = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_DETAIL_ROUTE_TCL      = tools/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
