@@ -25,6 +25,14 @@ name = "shift"
 sdc  = ["constraints/rcp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules run on one core and took over 90 minutes on this
+# 7 mm2 die, so whole runs leave them out, as a release run does
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
