@@ -84,16 +84,6 @@ set_output_delay {*}$ring_clock -max 25.0 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_out]
 
 # ----------------------------------------------------------------------------
-# Scan inputs, north (clk_core)
-# ----------------------------------------------------------------------------
-
-# Every chain starts on a core register. In func the scan flops take D, so
-# scan_in reaches only deselected scan inputs; it keeps the north edge's
-# budget so that no path is left untimed.
-set_input_delay  {*}$core_clock -max 3.6 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-
-# ----------------------------------------------------------------------------
 # Crossings between clocks
 # ----------------------------------------------------------------------------
 
@@ -121,13 +111,21 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Receiver and ring clocks: no functional path joins them. A scan chain that
-# passes from one to the other through its lockup latch makes the only paths,
-# which are shift paths, so they are bounded as the other crossings are.
+# Ring to receiver clock: no functional path joins them. A scan chain passes
+# from its ring registers through a lockup latch to its receiver registers,
+# never back, and these shift paths are bounded as the other crossings are.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rx]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_ring]
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# In func the scan flops take D, so scan_in reaches only deselected scan
+# inputs and has no budget. The bound keeps the port's wire short; hold has
+# no meaning for an input that no register takes.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

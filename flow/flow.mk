@@ -237,13 +237,14 @@ $(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
 check-floorplan: $(OUT)/placed.def
 	CHECK_DEF=$(OUT)/placed.def CHECK_UNITS=$(OUT)/synth_units.txt $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
-early: $(OUT)/placed.def
-	signoff run signoff/rcp.toml --early $(OUT)/placed.def --out build/signoff/early
+# The scanned design, since the constraints bound the chains' lockup paths
+early: $(OUT)/scanned.def
+	signoff run signoff/rcp.toml --early $(OUT)/scanned.def --out build/signoff/early
 
-picture: doc/rcp_placed.png
+picture: doc/rcp_final.png
 
-doc/rcp_placed.png: $(OUT)/placed.def flow/picture.py
-	python3 flow/picture.py $(OUT)/placed.def $@ 1200
+doc/rcp_final.png: $(OUT)/final.def flow/picture.py
+	python3 flow/picture.py $(OUT)/final.def $@ 1200
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist to the RTL
