@@ -430,15 +430,29 @@ Ports                                            Clock       Budget in func
 rx_data, rx_valid, rx_sop, rx_sof, rx_ready      clk_rx      7.2 ns in and out
 rpt_data, rpt_valid, rpt_ready, irq_frame        clk_core    3.6 ns in and out
 ring_in, ring_out                                clk_ring    25 ns in and out
-scan_in, scan_out, scan_en, test_mode            all         10 ns in shift
+scan_in, scan_out, scan_en, test_mode            clk_core    10 ns in shift
 ===============================================  ==========  ==================
 
-Every input is driven by sg13g2_buf_4 and every output loads 20 fF.
+Every input is driven by sg13g2_buf_4 and every output loads 20 fF. In func
+the scan flops take D, and scan_in keeps the north edge's budget of 3.6 ns
+on clk_core so that no path is left untimed.
 
 10 Test
 =======
 
 Scan has 8 chains, balanced by flop count within 5%, stitched by location
 after global placement. Lockup latches (sg13g2_dllrq_1) join chains across
-clock domains. No chain ends on a synchronizer's first stage. The SRAMs are not
-on the chains.
+clock domains. Each chain starts and ends on clk_core registers, with its
+receiver and ring registers between the two halves of its core registers, so
+the scan ports are timed on clk_core alone. No chain, and no part of a chain
+in one domain, ends on a synchronizer's first stage. The SRAMs are not on the
+chains.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit eef33f7, the last change to the RTL and the
+design description. The first full sign-off runs on the routed layout called
+for changes to the constraints and the layout scripts only. From here on, an
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in the table of the design review.

@@ -32,7 +32,18 @@ final-1     GDS          RTL 1e98d7f             +0.983    0.000     -0.536    0
 route-4     global rte   RTL eef33f7             +0.401    0.000     +0.100    133       \-     2.021
 route-11    global rte   flow 966f542            +0.211    0.000     +0.219    6         \-     2.013
 flow4-b     global rte   flow b057d21            +0.369    0.000     +0.191    4         \-     \-
+route-17    global rte   flow 0a35e2b            +0.325    0.000     +0.222    0         \-     \-
+final-2     GDS          flow fdf9276            +0.048    0.000     +0.119    0         0      \-
+final-3     GDS          flow 567714a            +0.050    0.000     +0.130    0         0      \-
+final-6     GDS          flow f0dc96a            +0.056    0.000     +0.127    0         0      \-
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
+
+From final-3 on, slack and hold on the final layout are taken on extracted
+wires with the kit's via resistance and the capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one, as sign-off takes them. Final-2's
+figures are on the nominal extraction with the platform's via resistance,
+which read its worst path 1.09 ns better than sign-off did (record of route-14
+to final-6, section 3).
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
