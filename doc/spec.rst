@@ -434,8 +434,8 @@ scan_in, scan_out, scan_en, test_mode            clk_core    10 ns in shift
 ===============================================  ==========  ==================
 
 Every input is driven by sg13g2_buf_4 and every output loads 20 fF. In func
-the scan flops take D, and scan_in keeps the north edge's budget of 3.6 ns
-on clk_core so that no path is left untimed.
+the scan flops take D, so scan_in has no budget there and is bounded by an
+8.0 ns maximum delay, as the resets are.
 
 10 Test
 =======
