@@ -111,8 +111,12 @@ as if the flop took it, although scan_en selects SCD. Each chain now starts and
 ends on clk_core registers, with its receiver and ring registers between the
 two halves of its core registers, and the scan ports are timed on clk_core.
 Hold from one clock into another clock's D inputs is false in shift. In func,
-scan_in has the north edge's 3.6 ns budget, and the lockup paths between the
-ring and receiver clocks are bounded as the other crossings are.
+the lockup paths from the ring clock to the receiver clock are bounded as the
+other crossings are. A 3.6 ns func budget on scan_in was tried first, but
+sign-off's sdc check refuses a port delay that no port limit gives, so scan_in
+is bounded in func by set_max_delay, as the resets are. The project's final
+gate then counts the 8 chain heads' SCD pins as unconstrained in func (CI run
+ci8), which is listed.
 
 A partial sign-off run on final-4 (part-4) then found u_rst_core.stage1
 feeding a lockup latch as well as its second stage. Every chain segment now
