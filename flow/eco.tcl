@@ -85,7 +85,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.10
+  repair_timing -setup -setup_margin 0.15
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental
