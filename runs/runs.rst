@@ -36,6 +36,8 @@ route-17    global rte   flow 0a35e2b            +0.325    0.000     +0.222    0
 final-2     GDS          flow fdf9276            +0.048    0.000     +0.119    0         0      \-
 final-3     GDS          flow 567714a            +0.050    0.000     +0.130    0         0      \-
 final-6     GDS          flow f0dc96a            +0.056    0.000     +0.127    0         0      \-
+final-8     GDS          flow 0faea4a            +0.102    0.000     +0.127    0         0      \-
+final-10    GDS          flow 06ef6d4            +0.149    0.000     +0.127    0         0      2.037
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
@@ -43,7 +45,9 @@ wires with the kit's via resistance and the capacitance scaled by 1.12 at the
 slow corner and 0.88 at the fast one, as sign-off takes them. Final-2's
 figures are on the nominal extraction with the platform's via resistance,
 which read its worst path 1.09 ns better than sign-off did (record of route-14
-to final-6, section 3).
+to final-10, section 3). The sign-off runs of final-6, final-8 and final-10 are
+in the same record (sections 6 and 7); full-10 ends in SIGNOFF PASS with
++0.139 ns of setup and +0.127 ns of hold.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. final-6.rst : detailed routing, corner repair and the full sign-off runs
+.. final-10.rst : detailed routing, corner repair and the full sign-off runs
 .. ----------------------------------------------------------------------------
 
 ====================================================================
-route-14 to final-6: detailed routing, corner repair and sign-off
-====================================================================
+route-14 to final-10: detailed routing, corner repair and sign-off
+=====================================================================
 
 1 Overflow after global routing
 ===============================
@@ -167,4 +167,90 @@ violation, and the corner repair ends after two rounds at +0.056 ns setup and
     PASS final_setup_slack_fast: worst setup slack 2.904 ns at the fast corner
     PASS final_hold_slack_fast: worst hold slack 0.127 ns at the fast corner
 
-The full sign-off run on final-6 (full-6) is recorded in section 7.
+The full sign-off run on final-6 (full-6, with the kit's extra DRC rules left
+out) failed two checks and passed all others, with worst setup slack
++0.001 ns at the slow corner against the layout's own +0.056 ns:
+
+::
+
+    FAIL  sdc          23 of 24 items passed, 3008 s
+            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more:
+            no [[timing.port]] gives input_ns (the SDC has [0, 3.6] ns ...)
+    FAIL  exceptions   2 of 3 items passed, 3008 s
+            fail paths: 2 of 29 exceptions match no path in any mode:
+            set_max_delay at constraints/rcp_func.sdc:129, set_false_path at ...:130
+    SIGNOFF FAIL rcp (not signed off): 26 passed; failed: sdc, exceptions
+
+Both are fixed in the constraints (section 4). Final-7 is the layout of the
+fixed constraints (CI run ci9): +0.050 ns setup, +0.333 ns and +0.127 ns hold,
+and the clock report as final-6 with 0.322 ns of slew. Since sign-off read
+0.055 ns less setup slack than the layout on final-6, the corner repair now
+aims 0.10 ns past setup, which gives final-8 +0.102 ns by the layout's own
+report, with hold, routing and the final gate as in final-7.
+
+The full run on final-8 (full-8) passed every check but slack, with +0.032 ns
+of setup against the layout's own +0.102 ns, and one shift-mode hold miss at
+the fast corner:
+
+::
+
+    FAIL  slack        38 of 39 items passed, 3169 s
+            fail hold/shift/fast_1p32V_m40C: -0.025836 ns (at least 0), scan_in[3] to
+            u_cube.u_bank_2.read_data[56]$_DFF_P_/SCD; 1 of 25452 endpoints miss
+
+The func bound on scan_in, which the layout's SDC takes over, has no hold, so
+no repair had seen this path. The layout's SDC now holds scan_in at 0 ns
+against the core clock's mean arrival, as the shift mode does (final-9), and
+the corner repair aims 0.15 ns past setup, since sign-off read 0.07 ns less
+than the layout (final-10). The table below follows the final layouts.
+
+==========  ========  ========  ========  =======================================
+Run         Setup,    Setup,    Hold,     Sign-off run
+            layout    sign-off  sign-off
+            (ns)      (ns)      (ns)
+==========  ========  ========  ========  =======================================
+final-6     +0.056    +0.001    +0.127    full-6: FAIL on sdc and exceptions
+final-7     +0.050    \-        \-        not run (CI run ci9)
+final-8     +0.102    +0.032    -0.026    full-8: FAIL on slack (shift hold)
+final-9     +0.077    \-        \-        full-9 stopped for final-10
+final-10    +0.149    +0.139    +0.127    full-10: PASS
+==========  ========  ========  ========  =======================================
+
+7 Full sign-off run on final-10
+===============================
+
+Final-10 is the layout of commit 06ef6d4 (CI run ci12 builds the same
+figures). Its full sign-off run, made in a clean clone outside the workspace
+(so the lock check reads N/A there), passed every check:
+
+::
+
+    PASS  slack        39 of 39 items passed, 3041 s
+    PASS  drc          3 of 3 items passed, 2042 s
+            note: the kit's extra rules were not run: decks.extra_rules is false
+    PASS  lvs          12 of 12 items passed, 1997 s
+    PASS  crossings    9 of 9 items passed, 302 s
+    figures: setup_slack_ns=0.13937 hold_slack_ns=0.12658 power_mw=77.091
+    SIGNOFF PASS rcp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The main figures are listed below. runs/signoff.csv holds the figures that
+this run recorded, written by the sign-off command's --record.
+
+=====================================  ===================
+Figure                                 full-10
+=====================================  ===================
+Worst setup slack (func, slow)         +0.139 ns
+Worst setup slack (shift, slow)        +0.230 ns
+Worst hold slack (func, slow)          +0.341 ns
+Worst hold slack (both modes, fast)    +0.127 ns
+Placed cells, utilization              148,008, 68.2%
+Cell area                              2.037 mm2
+Wire length, vias                      12.19 m, 1,185,539
+Power at the workload                  77.1 mW
+Static IR drop                         0.10% (1.23 mV)
+Clock latency, skew, slew (typical)    2.283 ns, 0.405 ns, 60 ps
+Router violations                      0
+=====================================  ===================
+
+Not run or not checked: the kit's extra DRC rules and the density rules, as
+noted above, and revision B.
