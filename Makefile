@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include tools/sim.mk
+-include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: ci bench mutants coverage model-check engine-benches place-slack reset-x signoff equivalence
 
