@@ -24,6 +24,9 @@ FLOW_CMD  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One-off scripts on a saved database (DEF export)
 PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The same on a given number of threads (hand-off views)
+PNR_SCRIPT_THREADS = $(PNR_EXE) -no_init -no_splash -threads $(1) -exit
+
 # ----------------------------------------------------------------------------
 # Equivalence: gatesyn's reference of the RTL against the netlist, by eqcheck
 # ----------------------------------------------------------------------------
