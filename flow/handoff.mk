@@ -19,6 +19,20 @@ SPEF_SCALE_typ  = 1
 SPEF_SCALE_fast = 0.88
 
 # ----------------------------------------------------------------------------
+# Ports held to the timing models
+# ----------------------------------------------------------------------------
+
+MODEL_INPUTS    = clk_rx:rx_data[*] clk_rx:rx_valid clk_rx:rx_sop clk_rx:rx_sof \
+                  clk_ring:ring_in clk_core:rpt_ready
+MODEL_OUTPUTS   = clk_core:rpt_data[*] clk_core:rpt_valid clk_core:irq_frame \
+                  clk_rx:rx_ready clk_ring:ring_out
+MODEL_CLOCKS    = clk_core clk_rx clk_ring
+MODEL_TOLERANCE = 0.010
+MODEL_PORTS     = $(foreach port,$(MODEL_INPUTS),--input '$(port)') \
+                  $(foreach port,$(MODEL_OUTPUTS),--output '$(port)') \
+                  $(addprefix --clock ,$(MODEL_CLOCKS)) --tolerance $(MODEL_TOLERANCE)
+
+# ----------------------------------------------------------------------------
 # Views of one revision
 # ----------------------------------------------------------------------------
 
@@ -66,6 +80,21 @@ $(VIEWS_HOME)/$(1)/rcp_%.lib: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/w
 	CORNER=$$* DB_IN=$(3)/final.odb SPEF_IN=$$< MODE_SDC=$(VIEWS_HOME)/$(1)/work/model_func.sdc \
 	  VIEWS_PERIOD_NS=$(4) LIB_OUT=$$@ $$(VIEWS_RUN) flow/timing_model.tcl > $(VIEWS_HOME)/$(1)/work/model_$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_HOME)/$(1)/work/model_$$*.log; exit 1; }
+
+$(VIEWS_HOME)/$(1)/work/ports_%.rpt: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/work/model_func.sdc $(3)/final.odb \
+    flow/views_corner.tcl flow/port_report.tcl
+	CORNER=$$* DB_IN=$(3)/final.odb SPEF_IN=$$< MODE_SDC=$(VIEWS_HOME)/$(1)/work/model_func.sdc \
+	  VIEWS_PERIOD_NS=$(4) REPORT_OUT=$$@ $$(VIEWS_RUN) flow/port_report.tcl > $(VIEWS_HOME)/$(1)/work/ports_$$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_HOME)/$(1)/work/ports_$$*.log; exit 1; }
+
+# Each corner's model against the same corner's port paths
+check-views-$(1): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/$(1)/rcp_$(corner).lib $(VIEWS_HOME)/$(1)/work/ports_$(corner).rpt) \
+    flow/check_model.py
+	status=0; for corner in $(VIEWS_CORNERS); do \
+	  echo "$(2) $$$$corner:"; \
+	  python3 flow/check_model.py $(VIEWS_HOME)/$(1)/rcp_$$$$corner.lib $(VIEWS_HOME)/$(1)/work/ports_$$$$corner.rpt \
+	    $(VIEWS_HOME)/$(1)/work/model_func.sdc $$(MODEL_PORTS) || status=1; \
+	done; exit $$$$status
 endef
 
 $(eval $(call views_rules,a,A,$(VIEWS_A_DB),8.333))
@@ -75,7 +104,38 @@ $(eval $(call views_rules,b,B,$(VIEWS_B_DB),8.0))
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-b
+.PHONY: views views-b check-views check-views-a check-views-b check-views-bad
 
 views: $(VIEWS_FILES_a)
 views-b: $(VIEWS_FILES_b)
+check-views: check-views-a
+
+# ----------------------------------------------------------------------------
+# The checks on bad input
+# ----------------------------------------------------------------------------
+
+CUT_PORTS = --input clk_rx:rx_valid --output clk_core:rpt_valid --clock clk_core
+CUT_CHECK = python3 flow/check_model.py $(1) $(2) constraints/rcp_func.sdc $(CUT_PORTS)
+BAD_DIR   = $(VIEWS_HOME)/bad
+
+# EXPECT_FAIL ARGS: case name, command, text that its output must hold
+define EXPECT_FAIL
+	$(2) > $(BAD_DIR)/$(1).txt 2>&1; status=$$?; cat $(BAD_DIR)/$(1).txt; \
+	  if [ $$status = 1 ] && grep -q '$(3)' $(BAD_DIR)/$(1).txt; then echo "$(1): failed as expected"; \
+	  else echo "FAIL $(1): exit status $$status, or no '$(3)'"; exit 1; fi
+endef
+
+# The cut model of one corner passes. A copy that holds the slow corner's
+# early clock-to-output of rpt_valid fails, and so do an arc of the wrong
+# type, an unreadable line and a missing model. An abstract with a pin on
+# the east edge fails too.
+check-views-bad:
+	@mkdir -p $(BAD_DIR)
+	$(call CUT_CHECK,tests/cases/model_cut.lib,tests/cases/ports_cut.rpt)
+	$(call EXPECT_FAIL,slow_copy,$(call CUT_CHECK,tests/cases/model_bad.lib,tests/cases/ports_cut.rpt),^FAIL early clock-to-output rpt_valid rise)
+	sed 's/timing_type : setup_rising/timing_type : setup_falling/' tests/cases/model_cut.lib > $(BAD_DIR)/no_setup.lib
+	$(call EXPECT_FAIL,no_setup,$(call CUT_CHECK,$(BAD_DIR)/no_setup.lib,tests/cases/ports_cut.rpt),^FAIL setup rx_valid rise to clk_rx: 0 setup_rising arcs)
+	sed '100s/^/@@ /' tests/cases/model_cut.lib > $(BAD_DIR)/unreadable.lib
+	$(call EXPECT_FAIL,unreadable,$(call CUT_CHECK,$(BAD_DIR)/unreadable.lib,tests/cases/ports_cut.rpt),unreadable.lib:100: cannot read)
+	$(call EXPECT_FAIL,missing,$(call CUT_CHECK,$(BAD_DIR)/missing.lib,tests/cases/ports_cut.rpt),^FAIL $(BAD_DIR)/missing.lib: No such file)
+	$(call EXPECT_FAIL,east_pin,python3 flow/abstract_lef.py tests/cases/abstract_east_pin.lef $(BAD_DIR)/east_pin.lef,pin rx_ready: shape .* off the north and south edges)
