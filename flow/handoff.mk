@@ -41,29 +41,37 @@ define views_rules
 VIEWS_FILES_$(1) = $(addprefix $(VIEWS_HOME)/$(1)/,rcp.gds rcp.v rcp.lef rcp_func.sdc rcp_shift.sdc \
                      $(foreach corner,$(VIEWS_CORNERS),rcp_$(corner).lib rcp_$(corner).spef))
 
-$(VIEWS_HOME)/$(1)/rcp.gds: $(3)/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$$(eval $$(call content_stamp,views_$(1)_gds,$(3)/final.gds,))
+$$(eval $$(call content_stamp,views_$(1)_netlist,$(3)/final.v,))
+$$(eval $$(call content_stamp,views_$(1)_database,$(3)/final.odb,))
+$$(eval $$(call content_stamp,views_$(1)_sdc,constraints/rcp_func.sdc constraints/rcp_shift.sdc flow/resolve_sdc.py,$(4)))
+$$(eval $$(call content_stamp,views_$(1)_layout,flow/write_views.tcl flow/wire_rc.tcl flow/abstract_lef.py,))
+$$(eval $$(call content_stamp,views_$(1)_model,flow/views_corner.tcl flow/timing_model.tcl,))
+$$(eval $$(call content_stamp,views_$(1)_ports,flow/views_corner.tcl flow/port_report.tcl,))
 
-$(VIEWS_HOME)/$(1)/rcp.v: $(3)/final.v
+$(VIEWS_HOME)/$(1)/rcp.gds: $(STAMPS)/views_$(1)_gds.hash
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(3)/final.gds $$@
 
-$(VIEWS_HOME)/$(1)/rcp_func.sdc: constraints/rcp_func.sdc flow/resolve_sdc.py
+$(VIEWS_HOME)/$(1)/rcp.v: $(STAMPS)/views_$(1)_netlist.hash
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py $$< $(2) --period $(4) > $$@.new && mv $$@.new $$@
+	cp $(3)/final.v $$@
 
-$(VIEWS_HOME)/$(1)/rcp_shift.sdc: constraints/rcp_shift.sdc flow/resolve_sdc.py
+$(VIEWS_HOME)/$(1)/rcp_func.sdc: $(STAMPS)/views_$(1)_sdc.hash
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py $$< $(2) > $$@.new && mv $$@.new $$@
+	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --period $(4) > $$@.new && mv $$@.new $$@
 
-$(VIEWS_HOME)/$(1)/work/model_func.sdc: constraints/rcp_func.sdc flow/resolve_sdc.py
+$(VIEWS_HOME)/$(1)/rcp_shift.sdc: $(STAMPS)/views_$(1)_sdc.hash
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py $$< $(2) --period $(4) --no-drivers > $$@.new && mv $$@.new $$@
+	python3 flow/resolve_sdc.py constraints/rcp_shift.sdc $(2) > $$@.new && mv $$@.new $$@
+
+$(VIEWS_HOME)/$(1)/work/model_func.sdc: $(STAMPS)/views_$(1)_sdc.hash
+	@mkdir -p $$(@D)
+	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --period $(4) --no-drivers > $$@.new && mv $$@.new $$@
 
 # Abstract and typical parasitics from one session
-$(VIEWS_HOME)/$(1)/rcp.lef $(VIEWS_HOME)/$(1)/rcp_typ.spef &: $(3)/final.odb flow/write_views.tcl \
-    flow/wire_rc.tcl flow/abstract_lef.py
+$(VIEWS_HOME)/$(1)/rcp.lef $(VIEWS_HOME)/$(1)/rcp_typ.spef &: $(STAMPS)/views_$(1)_database.hash \
+    $(STAMPS)/views_$(1)_layout.hash
 	@mkdir -p $(VIEWS_HOME)/$(1)/work
 	DB_IN=$(3)/final.odb LEF_OUT=$(VIEWS_HOME)/$(1)/work/abstract.lef SPEF_OUT=$(VIEWS_HOME)/$(1)/rcp_typ.spef \
 	  $$(VIEWS_RUN) flow/write_views.tcl > $(VIEWS_HOME)/$(1)/work/write_views.log 2>&1 \
@@ -75,14 +83,14 @@ $(VIEWS_HOME)/$(1)/rcp_slow.spef $(VIEWS_HOME)/$(1)/rcp_fast.spef: $(VIEWS_HOME)
 	grep -q "^\*C_UNIT $$(SPEF_SCALE_$$*) PF$$$$" $$@.new && mv $$@.new $$@
 
 # One corner loaded in each session
-$(VIEWS_HOME)/$(1)/rcp_%.lib: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/work/model_func.sdc $(3)/final.odb \
-    flow/views_corner.tcl flow/timing_model.tcl
+$(VIEWS_HOME)/$(1)/rcp_%.lib: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/work/model_func.sdc \
+    $(STAMPS)/views_$(1)_database.hash $(STAMPS)/views_$(1)_model.hash
 	CORNER=$$* DB_IN=$(3)/final.odb SPEF_IN=$$< MODE_SDC=$(VIEWS_HOME)/$(1)/work/model_func.sdc \
 	  VIEWS_PERIOD_NS=$(4) LIB_OUT=$$@ $$(VIEWS_RUN) flow/timing_model.tcl > $(VIEWS_HOME)/$(1)/work/model_$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_HOME)/$(1)/work/model_$$*.log; exit 1; }
 
-$(VIEWS_HOME)/$(1)/work/ports_%.rpt: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/work/model_func.sdc $(3)/final.odb \
-    flow/views_corner.tcl flow/port_report.tcl
+$(VIEWS_HOME)/$(1)/work/ports_%.rpt: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)/$(1)/work/model_func.sdc \
+    $(STAMPS)/views_$(1)_database.hash $(STAMPS)/views_$(1)_ports.hash
 	CORNER=$$* DB_IN=$(3)/final.odb SPEF_IN=$$< MODE_SDC=$(VIEWS_HOME)/$(1)/work/model_func.sdc \
 	  VIEWS_PERIOD_NS=$(4) REPORT_OUT=$$@ $$(VIEWS_RUN) flow/port_report.tcl > $(VIEWS_HOME)/$(1)/work/ports_$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_HOME)/$(1)/work/ports_$$*.log; exit 1; }
