@@ -38,6 +38,8 @@ final-3     GDS          flow 567714a            +0.050    0.000     +0.130    0
 final-6     GDS          flow f0dc96a            +0.056    0.000     +0.127    0         0      \-
 final-8     GDS          flow 0faea4a            +0.102    0.000     +0.127    0         0      \-
 final-10    GDS          flow 06ef6d4            +0.149    0.000     +0.127    0         0      2.037
+synth-3     placement    flow 1d3deed, ties      +0.560    0.000     -0.684    \-        \-     1.947
+                         shared in synthesis
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
