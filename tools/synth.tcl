@@ -54,22 +54,25 @@ set includes [json_top_list $json inc]
 set_thread_count $threads
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
 # Wire estimate from the technology, not the library's wire load model
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 
 # The probe cells carry metal on every layer, the plain clock gate has no test
 # enable, and dfrbp_2 is barred by the platform as well.
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
+# The floorplan gives every tied pin a tie cell of its own, and the library
+# has no flop without a reset, so each RESET_B held high would cost a tie
+# cell. Eight tied pins share one buffer instead, the library's fan-out limit.
+set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI} -group 8
 
 # ----------------------------------------------------------------------------
 # Design rules
