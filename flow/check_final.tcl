@@ -7,8 +7,8 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set libraries [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib]
 foreach library $libraries {
   read_liberty $library
@@ -274,6 +274,53 @@ report final_unrouted {
     }
   }
   list [llength $open] "of $nets signal nets of two or more pins have no wire[first $open]"
+}
+
+# ----------------------------------------------------------------------------
+# Port cells by their pins
+# ----------------------------------------------------------------------------
+
+# Every cell on a signal port's net lies within port_reach of its pin, so
+# that the port's timing stays inside its corridor. Clock ports feed the
+# root of their tree, which is not held to it.
+set port_reach 100.0
+report final_port_cells {
+  set clock_ports {}
+  foreach {mode sdc} $mode_sdcs {
+    set_scene $mode
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+  if {[llength $clock_ports] == 0} {
+    error "no clock source found in the modes"
+  }
+  set ports 0
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    incr ports
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + \
+                           abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+      if {$distance > $port_reach} {
+        lappend faults [format "%s at %.0f um" [$bterm getName] $distance]
+      }
+    }
+  }
+  if {$ports == 0} {
+    error "no signal port in the block"
+  }
+  list [llength $faults] "cells of $ports signal ports over $port_reach um from their pin[first $faults]"
 }
 
 # ----------------------------------------------------------------------------

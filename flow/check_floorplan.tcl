@@ -82,8 +82,8 @@ proc check {name ok detail} {
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 read_def $def_file
 
