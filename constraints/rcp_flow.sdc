@@ -14,6 +14,16 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+# The library allows 2.5 ns, so the repairs left long nets on small drivers
+# (9,120 pins over 1.0 ns at the slow corner on final-10), which the 8.0 ns
+# clock of revision B then misses by up to 0.2 ns. The layout holds signal
+# nets to 1.0 ns instead.
+set_max_transition 1.0 [current_design]
+
+# ----------------------------------------------------------------------------
 # Scan inputs
 # ----------------------------------------------------------------------------
 

@@ -14,6 +14,7 @@ LAYOUT_CHECKS = [
     "final_macros",
     "final_supply",
     "final_unrouted",
+    "final_port_cells",
     "final_router_drc",
 ]
 

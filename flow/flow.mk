@@ -29,7 +29,7 @@ FORCE:
 
 FLOORPLAN_HOOKS = flow/config.mk flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                   flow/macros.tcl flow/regions.tcl flow/pdn.tcl
-PLACE_HOOKS     = flow/pins.tcl flow/global_place_post.tcl flow/regions_release.tcl flow/read_registers.tcl flow/place_repair.tcl
+PLACE_HOOKS     = flow/pins.tcl flow/global_place_post.tcl flow/port_cells.tcl flow/reset_tree.tcl flow/regions_release.tcl flow/read_registers.tcl flow/place_repair.tcl constraints/rcp_flow.sdc
 CTS_HOOKS       = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc
 GLOBAL_HOOKS    = flow/config_route.mk flow/route_pre.tcl tools/trunk_layers.tcl flow/route_layers.tcl flow/route_again.tcl \
                   flow/wire_rc.tcl constraints/rcp_flow.sdc constraints/rcp_func.sdc

@@ -68,7 +68,7 @@ set track_pitch [expr {round(0.48 * $dbu)}]
 set clock_x [expr {(([lindex $clock_gap 0] + [lindex $clock_gap 1]) / 2 / $track_pitch) * $track_pitch}]
 place_pin -pin_name clk_core -layer Metal4 \
   -location [list [expr {double($clock_x) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -pin_size {0.2 1.0}
+  -pin_size {0.2 1.0} -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
 # North corridor: report, interrupt, ring, scan and the other clock and resets

@@ -192,7 +192,14 @@ proc pin_location {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The placement holds the port net on its buffer at the pin, so the gates
+# take test_mode behind that buffer
 set test_mode [[$block findBTerm test_mode] getNet]
+set test_mode_loads [$test_mode getITerms]
+set test_mode_buffer [[lindex $test_mode_loads 0] getInst]
+if {[llength $test_mode_loads] == 1 && [string match sg13g2_buf_* [[$test_mode_buffer getMaster] getName]]} {
+  set test_mode [[$test_mode_buffer findITerm X] getNet]
+}
 set domain_order {clk_core clk_ring clk_rx}
 
 # ----------------------------------------------------------------------------
