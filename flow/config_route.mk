@@ -8,7 +8,12 @@
 
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves drive 8
 # pins at most. The tree gets no rules of its own; the trunk gets one after.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+# Trunk wires of 1.1 to 1.9 mm read 0.14 to 0.22 ns of slew at the slow
+# corner once extracted, so no tree wire may run longer than 500 um. The
+# root of each gated tree is a buf_8, since a buf_16's input alone slows the
+# single-size clock gate's output to 0.17 ns.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
+                  -distance_between_buffers 500 -root_buf sg13g2_buf_8
 
 export PRE_CTS_TCL  = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl

@@ -59,6 +59,240 @@ proc net_pins {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew at the slow corner
+# ----------------------------------------------------------------------------
+
+# The tree is built and repaired on estimates that read the slew of routed
+# clock nets up to 1.4 times too low, so each clock net is held here to
+# clock_slew_aim on extracted wires at the slow corner, against the limit of
+# 0.15 ns. A buffer or inverter is sized up one step. Repair does not touch
+# clock nets, and the clock gates come in one size, so a gate's slow output is
+# helped by a smaller load. The tree's structure stays: a copy of a driver at
+# its far loads (tried in run final-13) lengthened the net above it and
+# spread the registers' clocks by 0.87 ns.
+set clock_slew_aim 0.13
+set clock_room     0.09
+set reparent_skew  0.03
+set reparent_reach 300.0
+set max_clock_fanout 8
+set smaller_clock_cell {
+  sg13g2_buf_1 {}            sg13g2_buf_2 sg13g2_buf_1   sg13g2_buf_4 sg13g2_buf_2
+  sg13g2_buf_8 sg13g2_buf_4  sg13g2_buf_16 sg13g2_buf_8  sg13g2_inv_1 {}
+  sg13g2_inv_2 sg13g2_inv_1  sg13g2_inv_4 sg13g2_inv_2   sg13g2_inv_8 sg13g2_inv_4
+  sg13g2_inv_16 sg13g2_inv_8
+}
+set larger_clock_cell {
+  sg13g2_buf_1 sg13g2_buf_2   sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16  sg13g2_inv_1 sg13g2_inv_2   sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_inv_4 sg13g2_inv_8   sg13g2_inv_8 sg13g2_inv_16
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc slow_slew {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  if {[llength $pins] != 1} {
+    return 0.0
+  }
+  set slew [get_property $pins slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+# Nets of the trees with the sense of their clock, from the ports down
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {clk_core clk_rx clk_ring} {
+    lappend pending [list [[$block findBTerm $port] getNet] $port 0]
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net clock inverted
+    set pending [lrange $pending 1 end]
+    lappend nets [list $net $clock $inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [list [[output_iterm $inst] getNet] $clock $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [list [[output_iterm $inst] getNet] $clock [expr {!$inverted}]]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] $clock $inverted]
+      }
+    }
+  }
+  return $nets
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repair_clock_slew {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed 0
+
+  # Drivers that could take a load of another net: same clock and sense,
+  # within reparent_skew of the same arrival, with room under the fan-out
+  set tree [clock_tree_nets]
+  set drivers {}
+  foreach entry $tree {
+    lassign $entry net clock inverted
+    set driver [driver_of_net $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    lappend drivers [list $net $clock $inverted [get_property $pins arrival_max_rise] {*}[centre [$driver getInst]]]
+  }
+
+  foreach entry $tree {
+    lassign $entry net clock inverted
+    set driver NULL
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lappend loads $iterm
+      set worst [expr {max($worst, [slow_slew $iterm])}]
+    }
+    if {$driver eq "NULL" || $worst <= $::clock_slew_aim} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::larger_clock_cell $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::larger_clock_cell $master]]
+      incr changed
+      continue
+    }
+
+    # The farthest load of a largest driver goes to another driver of the
+    # same arrival that stands at most half as far from it. The tree builder
+    # left such loads across an SRAM from their driver (a leaf net of 1.9 mm
+    # for 0.63 mm of span beside the east bank, run final-14).
+    if {![string match sg13g2_*lgcp* $master] && [llength $loads] > 1} {
+      lassign [centre $inst] driver_x driver_y
+      set far {}
+      foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {![llength $far] || $distance > [lindex $far 0]} {
+          set far [list $distance $iterm $x $y]
+        }
+      }
+      lassign $far far_distance far_iterm far_x far_y
+      set arrival [lindex [lsearch -exact -inline -index 0 $drivers $net] 3]
+      set best {}
+      foreach candidate $drivers {
+        lassign $candidate other other_clock other_inverted other_arrival x y
+        if {$other eq $net || $other_clock ne $clock || $other_inverted != $inverted || $arrival eq ""
+            || abs($other_arrival - $arrival) > $::reparent_skew
+            || [llength [$other getITerms]] - 1 >= $::max_clock_fanout} {
+          continue
+        }
+        set distance [expr {abs($x - $far_x) + abs($y - $far_y)}]
+        if {$distance <= $far_distance / 2 && $distance <= $::reparent_reach * $dbu
+            && (![llength $best] || $distance < [lindex $best 0])} {
+          set best [list $distance $other]
+        }
+      }
+      if {[llength $best]} {
+        $far_iterm disconnect
+        $far_iterm connect [lindex $best 1]
+        incr changed
+        continue
+      }
+    }
+
+    # A clock gate cannot be sized, and neither can a largest driver, so the
+    # buffers that it drives are made one step smaller where their own
+    # outputs have room for it
+    if {[string match sg13g2_*lgcp* $master] || $master in {sg13g2_buf_16 sg13g2_inv_16}} {
+      foreach iterm $loads {
+        set load [$iterm getInst]
+        set load_master [[$load getMaster] getName]
+        if {![dict exists $::smaller_clock_cell $load_master] || [dict get $::smaller_clock_cell $load_master] eq ""} {
+          continue
+        }
+        set smaller [dict get $::smaller_clock_cell $load_master]
+        set room 1
+        foreach pin [[[output_iterm $load] getNet] getITerms] {
+          if {[slow_slew $pin] > $::clock_room} {
+            set room 0
+          }
+        }
+        if {$room} {
+          $load swapMaster [[ord::get_db] findMaster $smaller]
+          incr changed
+        }
+      }
+      continue
+    }
+  }
+  return $changed
+}
+
+proc clock_slew_misses {} {
+  set block [ord::get_db_block]
+  set misses 0
+  set pending {}
+  foreach port {clk_core clk_rx clk_ring} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[slow_slew $iterm] > 0.15} {
+        incr misses
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend pending [[output_iterm $inst] getNet]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $misses
+}
+
+# ----------------------------------------------------------------------------
 # Rounds of repair and routing
 # ----------------------------------------------------------------------------
 
@@ -69,9 +303,10 @@ for {set round 1} {$round <= 4} {incr round} {
   set hold   [sta::worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                     + [sta::max_fanout_violation_count]}]
-  puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over limits" \
-          $round $setup $hold $limits]
-  if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
+  set clock_misses [clock_slew_misses]
+  puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over limits, %d clock pins over 0.15 ns" \
+          $round $setup $hold $limits $clock_misses]
+  if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0 && $clock_misses == 0} {
     break
   }
 
@@ -84,6 +319,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 
   global_route -start_incremental
+  puts "round $round: [repair_clock_slew] clock drivers sized up or copied"
   repair_design
   repair_timing -setup -setup_margin 0.15
   repair_timing -hold -hold_margin 0.1
