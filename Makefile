@@ -17,7 +17,8 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 
 ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early \
-    scan cts global-route route final check-final gds scan-sim reset-x equivalence
+    scan cts global-route route final check-final gds scan-sim reset-x equivalence \
+    views check-views check-views-bad
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage

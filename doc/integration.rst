@@ -56,3 +56,30 @@ In shift mode (test_mode and scan_en at 1) all three clocks run at 25 MHz in
 phase and the scan flops form 8 chains from scan_in to scan_out. The SRAMs are
 not on the chains and keep their BIST ports tied off. scan_out is low while
 test_mode is 0.
+
+5 Hand-off views
+================
+
+Each revision is delivered as the files below, written by ``make views``
+(revision A) and ``make views-b`` (revision B) from the final layout.
+
+=====================  ======================================================
+File                   Contents
+=====================  ======================================================
+rcp.gds                layout, pins on their drawing datatype
+rcp.lef                abstract: signal pins on Metal2 and Metal4, supply pins
+                       on TopMetal1, obstructions on Metal1 to Metal5
+rcp.v                  final netlist
+rcp_CORNER.spef        parasitics at slow, typ and fast (capacitance 1.12,
+                       1.0 and 0.88 times the nominal extraction)
+rcp_CORNER.lib         timing model in func at slow, typ and fast
+rcp_func.sdc           func constraints, with the revision's clk_core period
+rcp_shift.sdc          shift constraints
+=====================  ======================================================
+
+The timing models hold setup and hold with the block's own 5% derates, but
+their clock-to-output and clock insertion delays are nominal. The chip's
+timing must therefore derate the block's cell delays by 0.95 early and 1.05
+late, as the block's SDC does, and must not derate its checks. Each model is
+written from the func constraints without the input drivers, so an input's
+arcs start at an ideal edge at the pin.
