@@ -115,18 +115,19 @@ proc slow_slew {iterm} {
   return [expr {$slew eq "" ? 0.0 : $slew}]
 }
 
-# Nets of the trees with the sense of their clock, from the ports down
+# Nets of the trees with the sense of their clock and the clock gate that
+# they are behind, from the ports down
 proc clock_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
   set pending {}
   foreach port {clk_core clk_rx clk_ring} {
-    lappend pending [list [[$block findBTerm $port] getNet] $port 0]
+    lappend pending [list [[$block findBTerm $port] getNet] $port 0 {}]
   }
   while {[llength $pending]} {
-    lassign [lindex $pending 0] net clock inverted
+    lassign [lindex $pending 0] net clock inverted gate
     set pending [lrange $pending 1 end]
-    lappend nets [list $net $clock $inverted]
+    lappend nets [list $net $clock $inverted $gate]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -134,11 +135,11 @@ proc clock_tree_nets {} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master]} {
-        lappend pending [list [[output_iterm $inst] getNet] $clock $inverted]
+        lappend pending [list [[output_iterm $inst] getNet] $clock $inverted $gate]
       } elseif {[string match sg13g2_inv_* $master]} {
-        lappend pending [list [[output_iterm $inst] getNet] $clock [expr {!$inverted}]]
+        lappend pending [list [[output_iterm $inst] getNet] $clock [expr {!$inverted}] $gate]
       } elseif {[string match sg13g2_*lgcp* $master]} {
-        lappend pending [list [[$inst findITerm GCLK] getNet] $clock $inverted]
+        lappend pending [list [[$inst findITerm GCLK] getNet] $clock $inverted [$inst getName]]
       }
     }
   }
@@ -155,12 +156,13 @@ proc repair_clock_slew {} {
   set dbu [$block getDbUnitsPerMicron]
   set changed 0
 
-  # Drivers that could take a load of another net: same clock and sense,
-  # within reparent_skew of the same arrival, with room under the fan-out
+  # Drivers that could take a load of another net: same clock, sense and
+  # clock gate, within reparent_skew of the same arrival, with room under the
+  # fan-out
   set tree [clock_tree_nets]
   set drivers {}
   foreach entry $tree {
-    lassign $entry net clock inverted
+    lassign $entry net clock inverted gate
     set driver [driver_of_net $net]
     if {$driver eq "NULL"} {
       continue
@@ -170,11 +172,11 @@ proc repair_clock_slew {} {
     if {[llength $pins] != 1} {
       continue
     }
-    lappend drivers [list $net $clock $inverted [get_property $pins arrival_max_rise] {*}[centre [$driver getInst]]]
+    lappend drivers [list $net $clock $inverted $gate [get_property $pins arrival_max_rise] {*}[centre [$driver getInst]]]
   }
 
   foreach entry $tree {
-    lassign $entry net clock inverted
+    lassign $entry net clock inverted gate
     set driver NULL
     set loads {}
     set worst 0.0
@@ -212,11 +214,12 @@ proc repair_clock_slew {} {
         }
       }
       lassign $far far_distance far_iterm far_x far_y
-      set arrival [lindex [lsearch -exact -inline -index 0 $drivers $net] 3]
+      set arrival [lindex [lsearch -exact -inline -index 0 $drivers $net] 4]
       set best {}
       foreach candidate $drivers {
-        lassign $candidate other other_clock other_inverted other_arrival x y
-        if {$other eq $net || $other_clock ne $clock || $other_inverted != $inverted || $arrival eq ""
+        lassign $candidate other other_clock other_inverted other_gate other_arrival x y
+        if {$other eq $net || $other_clock ne $clock || $other_inverted != $inverted || $other_gate ne $gate
+            || $arrival eq ""
             || abs($other_arrival - $arrival) > $::reparent_skew
             || [llength [$other getITerms]] - 1 >= $::max_clock_fanout} {
           continue
