@@ -166,3 +166,77 @@ runs are named by their plusargs (for example test=resets).
      - low
      - The minimum is 50 ns.
      - test=reset_rx at the minimum length of 50 ns
+
+2 Findings of the layout closure
+================================
+
+The routed layout of revision A was reviewed again before its freeze, by the
+project's own clock report, final gate and timing runs at revision B's clock.
+Each finding below is given in the same form as in section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Clock slew at the slow corner read 0.218 ns against 0.15 ns, on trunk
+       nets of 1.1 to 1.9 mm and at the outputs of the single-size clock
+       gates, which drove a buf_16's 16 fF input.
+     - medium
+     - No tree wire is longer than 500 um, and each tree has a buf_8 root.
+       The corner repair on the routed layout sizes clock drivers, moves the
+       far load of a largest driver to a driver of the same arrival, and
+       makes the loads of gates and largest drivers smaller where they have
+       room.
+     - clock report of final-16 (0.164 ns slow at the tracker's gated tree
+       root, 2 of 17,960 pins over the limit and listed; 0.105 ns fast;
+       insertion 2.337 to 2.647 ns)
+   * - L2
+     - The starting utilization, counted from synthesis at 62.3%, is 63.31%
+       of the core as the floorplan holds the netlist before scan, against
+       58%.
+     - low
+     - Tie cells are shared in synthesis (62.53%). Two other attempts gained
+       nothing. The miss stays listed, and the specification's cell counts
+       are the measured ones.
+     - runs synth-3 to synth-5 and final-16
+   * - L3
+     - The platform's copy of the single-port SRAM Liberty gives the outputs'
+       load limit in the wrong unit, so stages repaired against 1,088 false
+       limits. With the kit's views the placed shift slack read -1.443 ns: in
+       shift, rst_core_n reached the core registers through a chain of about
+       55 slew buffers (9.1 ns against its 8.0 ns bound), because placement
+       repaired func alone.
+     - high
+     - Every stage reads the kit's views. Placement repairs on the layout's
+       own SDC, the reset synchronizer and its bypass mux stand at the
+       port's buffer, and the core reset is a tree of 584 buffers.
+     - runs final-11 and final-12 (placed shift slack +1.161 ns)
+   * - L4
+     - Port buffers stood up to 2,544 um from their pins (the 64 rpt_data
+       drivers among them), so the port timing rested on wire outside the
+       corridors.
+     - medium
+     - Each signal port's buffer is put at its pin after global placement and
+       its port net is held. The final gate checks 100 um.
+     - final gate of final-16 (0 of 158 ports over 100 um)
+   * - L5
+     - check_setup counts the 8 scan chain heads' SCD pins as unconstrained in
+       func, where scan_in is bounded by set_max_delay alone.
+     - low
+     - None: the locked limits budget the scan ports in shift only, and
+       sign-off accepts the bound. The item stays listed.
+     - final gate of final-16, run full-16
+   * - L6
+     - At revision B's clock, final-10 missed setup on 148 endpoints by up to
+       0.197 ns, on long nets with small drivers (slews up to 1.5 ns) and on
+       the core reset's chain.
+     - medium
+     - Revision A holds signal transitions to 1.0 ns and builds the reset
+       tree (L3). Revision B's rounds resize the rest.
+     - runs b-start and eco-1

@@ -299,8 +299,11 @@ SRAMs' A_DLY and B_DLY pins are tied to 1 and their BIST ports are tied off.
 The first synthesis (run synth-1) gave 155,176 cells and 1.978 mm2, against
 about 111,000 cells and 1.40 mm2 planned. With the window moved from the four
 engines into the ingest, synthesis gives 122,905 cells (103,330 without
-buffers and inverters) and 1.636 mm2 (run synth-2). The beamformer is the
-largest departure from the plan (21,201 cells). It must form 8 products of
+buffers and inverters) and 1.636 mm2 (run synth-2). With tie cells shared in
+synthesis, the floorplan reads 124,095 cells and holds 125,780 once each tie
+has its place (104,717 without buffers and inverters), 1.649 mm2 before scan
+(runs synth-3 and final-16). These counts replace the plan of about 111,000
+cells. The beamformer is the largest departure from the plan (21,201 cells). It must form 8 products of
 16 x 16 bits and 8 squares of 19 bits in every cycle to evaluate 4 beams a
 cycle, and about 6,000 cells cannot hold them in this library.
 
@@ -456,3 +459,18 @@ design description. The first full sign-off runs on the routed layout called
 for changes to the constraints and the layout scripts only. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded in the table of the design review.
+
+12 Netlist and layout freeze
+============================
+
+The netlist and the layout of revision A are frozen at run final-16. The
+last change to their scripts and constraints is commit 148f737, and make on
+any later commit of this project rebuilds the same database with the same
+thread count. Revision B starts from that database (build/rcp/final.def)
+and may only resize cells, and add or move at most 2% of its instances, with
+no new flops. The RTL, floorplan, macro placement, pins, power grid and clock
+tree structure stay as revision A has them.
+
+Revision B's instance count is that of revision A's final layout without
+fill cells (the kit has no tap cells): its standard cells, antenna diodes and
+SRAMs. A cell added or moved by an ECO round counts once against 2% of it.

@@ -40,6 +40,7 @@ final-8     GDS          flow 0faea4a            +0.102    0.000     +0.127    0
 final-10    GDS          flow 06ef6d4            +0.149    0.000     +0.127    0         0      2.037
 synth-3     placement    flow 1d3deed, ties      +0.560    0.000     -0.684    \-        \-     1.947
                          shared in synthesis
+final-16    GDS          flow 148f737            +0.154    0.000     +0.118    0         0      2.065
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
