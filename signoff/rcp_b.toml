@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# rcp_b.toml : sign-off configuration of revision B
+# ----------------------------------------------------------------------------
+include  = "signoff/rcp_b.limits.toml"
+design   = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+# Revision B changes no function, so equivalence compares with A's synthesis
+[files]
+synth = "build/rcp/synth.v"
+def   = "build/rcp_b/final.def"
+gds   = "build/rcp_b/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against revision A
+# ----------------------------------------------------------------------------
+# The rounds resize, buffer and clone cells, and legalise the new and resized
+# ones, so placement is not kept
+[frozen]
+start = "build/rcp/final.def"
+keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcp_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules run on one core and took over 90 minutes on this
+# 7 mm2 die, so whole runs leave them out, as a release run does
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched in the layout; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another, open while the launching clock is low"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
+reason = "Gray pointers of the ingest FIFO, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_ready", "u_ring.ring_stopped"]
+reason = "request and acknowledge toggles and the halves' status levels of the ring handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_rx_n", "rst_ring_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_rx.stage1", "u_rst_rx.stage2", "u_rst_ring.stage1", "u_rst_ring.stage2"]
+modes  = ["func"]
+reason = "each reset port is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ingest.u_fifo.core_ready", "u_ingest.u_fifo.rx_out_of_reset", "u_ring.ring_out_of_reset"]
+modes  = ["func"]
+reason = "a half's out-of-reset level, which the other half of the FIFO or ring handshake takes through a synchronizer before it leaves reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest.u_fifo.memory"]
+reason = "FIFO words, read by the core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.header", "u_ring.data_shift"]
+reason = "request of the ring, held stable until the answer and taken by the core behind the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.answer"]
+reason = "answer data, held stable and taken by the ring behind the synchronized acknowledge toggle"
+
+# ----------------------------------------------------------------------------
+# Budget of the timing rounds
+# ----------------------------------------------------------------------------
+# 2% of revision A's 148,027 instances other than fill (148,004 standard
+# cells, 4 antenna diodes and 19 SRAMs; the library has no tap cell)
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 2960
