@@ -43,8 +43,10 @@ close $report
 # Failing endpoints
 # ----------------------------------------------------------------------------
 
+# Ends under this slack are listed, so that near misses can be read too
+set limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 0.0}]
 set endpoints [open $::env(ENDPOINTS_OUT) w]
-foreach {side limit} {max 0.0 min 0.0} {
+foreach side {max min} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit]
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]

@@ -39,7 +39,11 @@ def path_class(end, start):
 
 def read(path):
     rows = []
-    with open(path) as handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit(f"FAIL: {error}")
+    with handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6 or fields[0] not in ("max", "min"):
@@ -56,7 +60,7 @@ def main():
     groups = {}
     for side, slack, end, start in rows:
         key = (side, unit(end), path_class(end, start))
-        entry = groups.setdefault(key, [0, 0.0, 0.0, end])
+        entry = groups.setdefault(key, [0, float("inf"), 0.0, end])
         entry[0] += 1
         entry[2] += slack
         if slack < entry[1]:
