@@ -4,7 +4,7 @@
 
 B_OUT      ?= build/rcp_b
 B_PERIOD   := 8.0
-B_ROUNDS   := 1
+B_ROUNDS   := 1 2
 B_LAST     := $(B_OUT)/round_$(lastword $(B_ROUNDS))
 B_CONFIG   := signoff/rcp_b.toml
 B_CORNERS  := slow typ fast
@@ -18,6 +18,9 @@ PIN        ?=
 B_RUN       = CORE_PERIOD_NS=$(B_PERIOD) $(PIN)
 
 .PHONY: eco eco-start eco-check eco-check-fail equivalence-b signoff-b
+
+# Each round reads the parasitics of the round before
+.PRECIOUS: $(B_OUT)/round_%/parasitics_slow.spef
 
 # ----------------------------------------------------------------------------
 # Round 0: revision A's final layout and its sign-off parasitics
