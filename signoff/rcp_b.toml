@@ -113,9 +113,10 @@ reason = "answer data, held stable and taken by the ring behind the synchronized
 # ----------------------------------------------------------------------------
 # Budget of the timing rounds
 # ----------------------------------------------------------------------------
-# 2% of revision A's 148,027 instances other than fill (148,004 standard
-# cells, 4 antenna diodes and 19 SRAMs; the library has no tap cell)
+# 2% of revision A's 151,386 instances other than fill at its freeze
+# (final-16: 151,366 standard cells, 1 antenna diode and 19 SRAMs; the
+# library has no tap cell)
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 2960
+max    = 3027
