@@ -169,3 +169,48 @@ that these paths need. Each is a layout setting and leaves the RTL alone.
 * Aim the corner repair at the kit's extraction rules, as sign-off extracts,
   rather than the platform's, so that its 0.15 ns margin is read as sign-off
   reads it.
+
+8 The frozen database, final-16
+===============================
+
+Revision A was frozen at run final-16 (commit 148f737), after the changes
+above were taken into its flow in part: the core reset is now a tree, and
+placement repairs against a 1.0 ns transition limit. The same scripts, run by
+``make eco-start`` on final-16, read the figures below (layout's own timing on
+sign-off's extraction of final-16, which equals the parasitics of run
+full-16).
+
+=====  ======  ==========  ===========  =========  ==========
+Mode   Corner  Setup WNS   Setup TNS    Failing    Hold WNS
+=====  ======  ==========  ===========  =========  ==========
+func   slow    -0.163      -6.539       130        +0.353
+func   typ     +2.172      0            0          +0.200
+func   fast    +2.857      0            0          +0.118
+shift  slow    +0.996      0            0          +0.353
+shift  typ     +3.720      0            0          +0.182
+shift  fast    +5.201      0            0          +0.098
+=====  ======  ==========  ===========  =========  ==========
+
+The reset recovery class is gone. The failing endpoints of final-16 are listed
+below by path class, with the free area of their bins counted as in section
+4 (the whole core has 46.8% free).
+
+================  =====  ========  ========  =====
+Class             Ends   WNS (ns)  TNS (ns)  Free
+================  =====  ========  ========  =====
+bank_from_ingest  9      -0.163    -0.797    44.9%
+bank_from_bf      6      -0.159    -0.631    43.2%
+read_crossbar     3      -0.139    -0.390    40.6%
+bank_from_fft     30     -0.129    -1.536    42.7%
+u_rpt             8      -0.106    -0.389    30.8%
+bf_calibrate      15     -0.086    -0.848    34.0%
+bf_twiddle        4      -0.074    -0.164    29.3%
+trk_associate     15     -0.072    -0.560    27.3%
+fft_butterfly     6      -0.070    -0.191    38.5%
+fft_twiddle       31     -0.064    -0.928    39.3%
+bf_search         3      -0.056    -0.105    22.7%
+================  =====  ========  ========  =====
+
+Final-16 holds 151,386 instances other than fill: 151,366 standard cells, 1
+antenna diode and 19 SRAMs, with 176,885 fill cells. Revision B may add or move
+2% of them, 3,027 instances.
