@@ -29,10 +29,10 @@ The first version aimed 0.05 ns past setup and ran hold repair whatever the
 hold slack. It reached +0.015 ns after routing, and the hold repair padded 231
 endpoints that already met the margin with 194 buffers, so both were changed.
 
-2 Result
-========
+2 Result on final-10
+====================
 
-The repair read +0.088 ns before routing and the layout's own timing read
+Round 1 was developed on final-10, before revision A was frozen. The repair read +0.088 ns before routing and the layout's own timing read
 +0.041 ns after it, on a new extraction of the routed round. The sign-off
 command's slack and electrical checks on this layout (run b-slack-1) passed:
 
@@ -59,8 +59,8 @@ shift  fast    +4.891           +4.924           +0.127           +0.126
 The b-start figures are the layout's own timing on sign-off's parasitics,
 which read 13 ps below sign-off on A's final layout.
 
-3 Cells
-=======
+3 Cells on final-10
+===================
 
 The round's changes against revision A's final layout are counted by
 ``eco/check_frozen.py`` and listed below. Fill cells are left out of every
@@ -83,13 +83,24 @@ resized cells that the repair itself placed anew, and 1,660 nets were routed
 anew with no router violation. SRAM placement and the power grid are
 unchanged.
 
-4 Unchecked and open
+4 Result on the frozen database, final-16
+=========================================
+
+On final-16 the same script started from -0.163 ns (run b-start, section 8),
+resized 570 cells, added none, moved 128 and routed 1,409 nets anew. The
+repair read +0.100 ns before routing, and the next round's start read
+-0.023 ns (TNS -0.026 ns) on sign-off's extraction of the routed round, so
+round 1 alone misses 8.0 ns on final-16 by 23 ps. Hold stayed at +0.117 ns
+at the fast corner, so no hold cell was placed. Round 2 (run eco-2) closes
+the rest.
+
+5 Unchecked and open
 ====================
 
 * The project's clock report still reads 0.218 ns of clock slew at the slow
   corner at clkbuf_leaf_0_clk_core/A, as on revision A's final layout, since
   the round leaves the tree alone. The fast corner reads 0.137 ns.
 * Sign-off's frozen, goals, equivalence and layout checks did not run on this
-  round.
+  round alone, and sign-off's slack check did not run on round 1 of final-16.
 * The 26 resizes down were chosen by the repair and were not reviewed one by
   one.

@@ -2,9 +2,9 @@
 .. eco-2.rst : revision B, round 2, near misses after sizing
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 eco-2: round 2 of revision B, margin on near misses
-==================================================
+===================================================
 
 1 Cause
 =======
@@ -83,7 +83,42 @@ to 8 in the engines' XOR trees) with sizing and pin swaps and no repeaters,
 at a margin of 0.1 ns, found no clone worth its price and left the layout as
 it was (0 cells changed, +0.051 ns). It is not part of the build.
 
-5 Sign-off's reading
+5 On the frozen database, final-16
+==================================
+
+On final-16 round 1 left -0.023 ns after routing. Round 2 sized up five
+drivers by hand, among them u_trk._10085_ (inv_1 to inv_8 at 0.72 ns) and
+the read crossbar register u_cube.u_xbar_read.ra_data[114] (sdfrbpq_1 to
+sdfrbpq_2 at 0.73 ns), which took the layout's reading from -0.023 ns to
++0.056 ns, and the second sizing on round 1's routed wires reached +0.100 ns
+before routing. The figures after routing are listed below in ns, from the
+layout's own timing on sign-off's extraction of each layout (``make eco``).
+
+=====  ======  ===============  ===============  ===============  ===============
+Mode   Corner  Setup, final-16  Setup, eco-2     Hold, final-16   Hold, eco-2
+=====  ======  ===============  ===============  ===============  ===============
+func   slow    -0.163           +0.080           +0.353           +0.351
+func   typ     +2.172           +2.170           +0.200           +0.200
+func   fast    +2.857           +2.856           +0.118           +0.118
+shift  slow    +0.996           +0.984           +0.353           +0.351
+shift  typ     +3.720           +3.712           +0.182           +0.182
+shift  fast    +5.201           +5.195           +0.098           +0.118
+=====  ======  ===============  ===============  ===============  ===============
+
+The changes of rounds 1 and 2 together against final-16 are counted by
+``make eco-check``:
+
+::
+
+    macros: 19 in the start, 19 after the ECO
+    power grid: 2 special nets, 118286 wire and via statements
+    instances: 151386 in the start (fill and taps apart), 0 added, 140 moved, 609 resized, 0 removed
+    budget: 140 added or moved of 3027 (2%)
+    registers and latches: 12058 in the start, 12058 after the ECO
+    PASS: macros, power grid, budget and registers as frozen
+
+Round 2 resized 42 cells, moved 12 and routed 103 nets anew.
+
+6 Sign-off's reading
 ====================
 
-See the record of run b-slack-2 in the README's targets table.
