@@ -6,59 +6,394 @@
 Range-Doppler-angle cube processor: integration
 ==================================================
 
-1 Placement in the chip
-=======================
+1 Block
+=======
 
-rcp is one hard block in the slot between the receiver's digital front end
-(south) and the host subsystem (north). Its die is a 5:1 rectangle of
-5,916.00 x 1,183.20 um (run synth-1). Signal pins lie on the north and south
-edges only, in two pin corridors about 100 um wide and about 500 um off the
-middle (the north one west of the middle, the south one east of it). clk_core
-enters in the gap between the north banks nearest the middle. The east and
-west edges have no pins.
+rcp is one flat hard block in IHP SG13G2 with 19 SRAMs, placed in the slot
+between the receiver's digital front end (south) and the host subsystem
+(north). Its outline is a 5:1 rectangle of 5,916.00 x 1,183.20 um (run
+synth-1). Revision A runs clk_core at 8.333 ns (120 MHz) and is frozen at run
+final-16 (the specification, section 12). Revision B runs it at 8.0 ns
+(125 MHz) and is made from that layout by timing ECO rounds (section 9).
 
-The block uses Metal1 to Metal5 for signals, and its supply pins are the
-vertical TopMetal1 straps over its whole height. TopMetal2 is left to the
-chip, which joins the straps from above.
+The pins, straps and timing figures below are read from the final layout of
+run final-16 and from the hand-off views built from it (section 10). The
+supply is 1.2 V nominal, and the corners are slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C).
 
-2 Clocks and resets
-===================
+2 Pins and corridors
+====================
+
+2.1 Corridors
+-------------
+
+Signal pins lie on the north and south edges only, each group in the gap
+between two SRAM banks of its strip. The east and west edges have no signal
+pins. The corridors and the clk_core gap of final-16 are listed below, with x
+measured from the block's west edge. The middle of the edge is at
+x = 2,958.00 um.
+
+===============  =====  ======================  ======================  =====
+Gap              Edge   Between banks, x (um)   Pin centres, x (um)     Pins
+===============  =====  ======================  ======================  =====
+north corridor   north  2,403.94 to 2,503.62    2,409.12 to 2,498.40    90
+                        (u_bank_2, u_bank_3)
+south corridor   south  3,412.90 to 3,512.58    3,418.08 to 3,507.36    70
+                        (u_bank_11, u_bank_12)
+clk_core         north  3,288.10 to 3,308.10    3,298.08                1
+                        (u_bank_3, u_bank_4)
+===============  =====  ======================  ======================  =====
+
+In final-16 the north corridor's centre is 504.2 um west of the middle and the
+south corridor's is 504.7 um east of it. Pins sit on a 0.96 um step, with one
+Metal2 and one Metal4 pin on most steps. Each signal pin is 0.20 um wide and
+reaches 0.72 um into the block (clk_core 1.00 um). The bits of a bus are not
+in index order along the edge, so the chip takes each bit's position from the
+abstract (rcp.lef).
+
+2.2 Pin list
+------------
+
+The pins of final-16 are listed below by interface. A bus is given by the x
+range of its bit centres.
+
+=================  ==============  =====  =====  =================  ====================
+Interface          Port            Dir    Edge   Layer              x (um)
+=================  ==============  =====  =====  =================  ====================
+clocks and resets  clk_core        in     north  Metal4             3,298.08
+\                  clk_ring        in     north  Metal4             2,451.36
+\                  rst_core_n      in     north  Metal2             2,409.12
+\                  rst_ring_n      in     north  Metal4             2,409.12
+\                  clk_rx          in     south  Metal2             3,449.76
+\                  rst_rx_n        in     south  Metal2             3,418.08
+receiver           rx_data[63:0]   in     south  Metal2 (32 bits),  3,476.64 to 3,507.36
+                                                 Metal4 (32 bits)
+\                  rx_valid        in     south  Metal2             3,483.36
+\                  rx_sop          in     south  Metal4             3,476.64
+\                  rx_sof          in     south  Metal2             3,475.68
+\                  rx_ready        out    south  Metal4             3,475.68
+report             rpt_data[63:0]  out    north  Metal2 (32 bits),  2,466.72 to 2,497.44
+                                                 Metal4 (32 bits)
+\                  rpt_valid       out    north  Metal4             2,465.76
+\                  rpt_ready       in     north  Metal2             2,466.72
+\                  irq_frame       out    north  Metal4             2,498.40
+register ring      ring_in         in     north  Metal2             2,498.40
+\                  ring_out        out    north  Metal4             2,497.44
+scan and test      scan_in[7:0]    in     north  Metal2 (4 bits),   2,410.08 to 2,413.92
+                                                 Metal4 (4 bits)
+\                  scan_out[7:0]   out    north  Metal2 (4 bits),   2,461.92 to 2,465.76
+                                                 Metal4 (4 bits)
+\                  scan_en         in     north  Metal2             2,451.36
+\                  test_mode       in     north  Metal2             2,410.08
+supply             VDD, VSS        inout  \-     TopMetal1          straps, section 3
+=================  ==============  =====  =====  =================  ====================
+
+The block routes its signals on Metal1 to Metal5, and the abstract has
+obstructions on all five. TopMetal1 holds only the supply straps, and nothing
+is drawn on TopMetal2, which is left to the chip.
+
+3 Supply
+========
+
+3.1 Straps
+----------
+
+VDD and VSS enter the block through vertical TopMetal1 straps over its whole
+height, which are the block's supply pins. The straps of final-16 are listed
+below.
+
+=====  ======  =========  =========  ==================================  ===============
+Net    Straps  Width      Pitch      Centres, x (um)                     y (um)
+=====  ======  =========  =========  ==================================  ===============
+VSS    78      2.20 um    75.60 um   23.68 + 75.60 k, to 5,844.88        0 to 1,183.20
+VDD    78      2.20 um    75.60 um   61.48 + 75.60 k, to 5,882.68        0 to 1,183.20
+=====  ======  =========  =========  ==================================  ===============
+
+Each VDD strap lies 37.80 um east of a VSS strap, with a gap of 35.60 um
+between them. Inside the block the straps feed the Metal1 rails of the cell
+rows, and Metal5 stripes on a 15 um pitch over each SRAM. The chip joins the
+straps from above with TopMetal2 and TopVia2.
+
+3.2 Short pieces at the east edge
+---------------------------------
+
+The abstract also holds one short TopMetal1 piece of each net near the east
+edge, listed below (final-16). Each piece joins the rails of a strip of cell
+rows between the detection list's SRAM and the east edge (x 5,898.72 to
+5,905.92 um, 36 standard cells besides fill) to the long Metal1 rail at the
+strip's top edge (from x = 1,329.12 um), which the straps feed. The pieces are therefore
+supplied inside the block, and the chip joins only the full-height straps. A
+TopVia2 could not land on them anyway, since a 0.90 um cut with 0.50 um of
+enclosure on each side (the kit's rules TV2.a and TV2.c) needs 1.90 um of
+TopMetal1.
+
+=====  ======================  =================  =========
+Net    x (um)                  y (um)             Width
+=====  ======================  =================  =========
+VDD    5,899.00 to 5,900.64    691.52 to 797.80   1.64 um
+VSS    5,903.56 to 5,905.20    691.52 to 798.21   1.64 um
+=====  ======================  =================  =========
+
+Note that the block's IR-drop analysis holds every pin shape at the supply,
+these pieces included, so the drop along the strip's top rail to the nearest
+strap of its net (17 um of Metal1 for VDD, 60 um for VSS) is not in the
+figures of section 3.3.
+
+3.3 IR drop and power
+---------------------
+
+The specification's limit on static IR drop is 3% of the supply per rail
+(36 mV at 1.2 V), from the chip's supply to every cell of the block. The
+block's own grid and the chip's grid drop in series, so the limit is shared
+between them. The block's sign-off measures its own share from the straps to
+the cells, and the chip keeps what remains between its supply and the
+straps.
+
+The static drop of each rail and the power at the workload are listed below.
+They are taken from run full-16, the full sign-off run of final-16.
+
+==========================  ================  ======================
+Figure                      Limit             Measured
+==========================  ================  ======================
+static IR drop, VDD         3% (36 mV)        see run full-16
+static IR drop, VSS         3% (36 mV)        see run full-16
+left for the chip, each     3% less the       see run full-16
+rail                        block's drop
+power at the workload       \-                see run full-16
+==========================  ================  ======================
+
+4 Clocks
+========
+
+4.1 Clocks and periods
+----------------------
 
 The three clocks are asynchronous to each other and need no phase relation.
-clk_core's insertion delay inside the block is at most 3.0 ns at the slow
-corner, and the chip balances it with the host subsystem's tree. The port
-budgets count from the mean clock arrival at the block's registers, so the
-chip's clock tree must deliver clk_core, clk_rx and clk_ring to the block's
-pins with the latency that its timing model states.
+They are listed below with the specification's limits of revision A.
 
-Each reset can be asserted at any time, without a clock, and must stay low for
-at least its minimum length (rst_core_n 150 ns, rst_ring_n 150 ns, rst_rx_n
-50 ns). What each reset clears is listed in the interface document, section 6.
-The receiver may keep sending during rst_rx_n or rst_core_n, because rx_ready
-is low until both halves of the FIFO are out of reset.
+==========  =====================  ==========  ==============  ==========
+Clock       Source                 Period      Setup           Hold
+                                               uncertainty     uncertainty
+==========  =====================  ==========  ==============  ==========
+clk_core    host subsystem, north  8.333 ns    0.25 ns         0.05 ns
+clk_rx      receiver, south        16.026 ns   0.481 ns        0.05 ns
+clk_ring    host subsystem, north  50.0 ns     1.5 ns          0.05 ns
+==========  =====================  ==========  ==============  ==========
 
-3 Host software
-===============
+The setup uncertainty is 3% of each period. Every crossing between the clocks
+is bounded inside the block by 8.0 ns of maximum delay, with no hold check.
+In shift mode all three clocks run at 40.0 ns (section 8).
 
-The host configures CFAR, GATE, FILTER and CAL0 to CAL3 between frames, and
-sets CTRL.READBACK before the first beat of the frame that is to be read back.
-The node address on the ring is 4'h3. After each frame the host receives one
-header beat and one beat for each live track on rpt_data, and irq_frame pulses
-for one clk_core cycle after the last of them. A readback follows irq_frame.
-The host must keep rpt_ready high for the throughput figures to hold. A long
-stall of rpt_ready delays the next frame's Doppler pass, and the receiver is
-held off once the FIFO is full.
+4.2 Insertion delay
+-------------------
 
-4 Test
+The chip balances its clock trees against the block's insertion delays,
+clk_core and clk_ring with the host subsystem's tree and clk_rx with the
+receiver's. The port budgets (section 5) count from each clock's mean arrival
+at the block's registers, so the chip's interface registers should see their
+clock at that mean. The project's clock report gives the arrival at every
+register clock pin on extracted wires, listed below in ns (final-16). It
+counts from the input of the sg13g2_buf_4 that the constraints put at each
+clock port, with the 5% late derate.
+
+==========  =========  ==============  =====  ==============  =====
+Clock       Registers  Slow                   Fast
+\                      Range           Mean   Range           Mean
+==========  =========  ==============  =====  ==============  =====
+clk_core    11,427     2.337 to 2.647  2.496  0.980 to 1.160  1.055
+clk_rx      557        1.446 to 1.624  1.593  0.619 to 0.691  0.684
+clk_ring    69         1.039 to 1.098  1.060  0.435 to 0.454  0.447
+==========  =========  ==============  =====  ==============  =====
+
+The specification limits clk_core's insertion delay to 3.0 ns at the slow
+corner. The clock report has no typical corner.
+
+The timing models give each clock's least and greatest insertion as
+min_clock_tree_path and max_clock_tree_path tables over the input
+transition. Their values for a rising edge with no transition at the pin are
+listed below in ns (final-16). They are nominal, without the block's
+derates, and they start at an ideal edge at the pin, so they read lower than
+the clock report. The least figure of clk_core is at the SRAM clock pins,
+which the tree clocks about 0.5 ns ahead of their slice registers (the
+specification, section 9).
+
+==========  ===============  ===============  ===============
+Clock       Slow             Typical          Fast
+==========  ===============  ===============  ===============
+clk_core    1.307 to 2.249   0.807 to 1.392   0.538 to 0.909
+clk_rx      1.255 to 1.421   0.760 to 0.867   0.500 to 0.566
+clk_ring    0.902 to 0.952   0.547 to 0.570   0.356 to 0.366
+==========  ===============  ===============  ===============
+
+5 Port timing
+=============
+
+5.1 Budgets by mode
+-------------------
+
+The port budgets of func, in both revisions, are listed below in ns. An input
+delay is the time that the chip's logic may take from the clock's mean
+arrival at the block's registers to the pin, and an output delay is the time
+that the chip needs after the pin. Every input is taken as driven by
+sg13g2_buf_4, and every output loads 20 fF.
+
+====================================  ==========  ============  ============
+Ports                                 Clock       Input delay   Output delay
+                                                  (max / min)   (max / min)
+====================================  ==========  ============  ============
+rx_data, rx_valid, rx_sop, rx_sof     clk_rx      7.2 / 0.0     \-
+rx_ready                              clk_rx      \-            7.2 / 0.0
+rpt_ready                             clk_core    3.6 / 0.0     \-
+rpt_data, rpt_valid, irq_frame        clk_core    \-            3.6 / 0.0
+ring_in, ring_out                     clk_ring    25.0 / 0.0    25.0 / 0.0
+====================================  ==========  ============  ============
+
+In func, scan_en and test_mode must be held at 0, and scan_out is held low.
+The resets and scan_in have no clock and no budget. Inside the block each is
+bounded by 8.0 ns of maximum delay from its pin, with no hold check.
+
+In shift mode every signal port has 10.0 ns of input or output delay (0.0 ns
+minimum) against its own clock. The scan ports (scan_in, scan_en, test_mode
+and scan_out) are timed against clk_core, and the resets keep their 8.0 ns
+bound.
+
+5.2 Port arcs
+-------------
+
+The timing models hold the arcs of the signal ports in func at the three
+corners. The worst setup and hold of each input are listed below in ns, over
+its bits and both edges, with no transition at the pins (final-16). These
+checks already hold the block's 5% derates.
+
+==============  ==========  ========================  ========================
+Input           Clock       Setup                     Hold
+\                           slow / typ / fast         slow / typ / fast
+==============  ==========  ========================  ========================
+rx_data[63:0]   clk_rx      1.725 / 1.016 / 0.609     0.896 / 0.547 / 0.352
+rx_valid        clk_rx      1.838 / 1.098 / 0.690     0.712 / 0.423 / 0.278
+rx_sop          clk_rx      -0.145 / -0.104 / -0.083  0.834 / 0.507 / 0.339
+rx_sof          clk_rx      -0.111 / -0.087 / -0.073  0.781 / 0.477 / 0.319
+rpt_ready       clk_core    0.845 / 0.530 / 0.324     1.518 / 0.926 / 0.597
+ring_in         clk_ring    1.285 / 0.759 / 0.443     -0.247 / -0.126 / -0.062
+==============  ==========  ========================  ========================
+
+The clock-to-output delays of the outputs are listed below in ns, from the
+least to the greatest over bits and edges, at 20 fF of load and with no
+transition at the clock pin (final-16). They are nominal, as the clock
+insertion is.
+
+==============  ==========  ==============  ==============  ==============
+Output          Clock       Slow            Typical         Fast
+==============  ==========  ==============  ==============  ==============
+rx_ready        clk_rx      2.272 to 2.328  1.380 to 1.417  0.897 to 0.918
+rpt_data[63:0]  clk_core    3.308 to 3.836  1.992 to 2.290  1.274 to 1.437
+rpt_valid       clk_core    3.551 to 3.683  2.120 to 2.212  1.351 to 1.394
+irq_frame       clk_core    3.486 to 3.597  2.089 to 2.168  1.334 to 1.373
+ring_out        clk_ring    2.170 to 2.257  1.298 to 1.354  0.829 to 0.857
+==============  ==========  ==============  ==============  ==============
+
+The chip's timing must derate the block's clock-to-output and clock insertion
+delays by 0.95 early and 1.05 late, as the block's constraints do, and must
+not derate its setup and hold checks again.
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset. A reset is asserted
+asynchronously and released through a two-flop synchronizer of its own
+clock. A reset also clears parts of other domains through synchronizers of
+their clocks, so the clocks must run while a reset is low. The minimum
+lengths below cover three cycles of the slowest clock that each reset clears,
+rounded up, and are the same in both revisions.
+
+==============  =======  ===========================================  ==============
+Reset           Minimum  Clears                                       Slowest clock
+==============  =======  ===========================================  ==============
+rst_core_n      150 ns   core logic, registers and tracks, both       clk_ring
+                         halves of the ingest FIFO and of the ring
+                         handshake
+rst_rx_n        50 ns    both halves of the ingest FIFO               clk_rx
+rst_ring_n      150 ns   the ring node and both halves of the ring    clk_ring
+                         handshake
+==============  =======  ===========================================  ==============
+
+At power-up the resets are applied as follows:
+
+1. Start clk_core, clk_rx and clk_ring, with scan_en and test_mode at 0.
+2. Assert the three resets and hold each low for at least its minimum.
+3. Release them. The interface document sets no order between the releases.
+4. Wait at least 3 clk_ring cycles after rst_ring_n rises before the first
+   ring packet. The receiver's beats are taken once rx_ready rises.
+
+rx_ready stays low until both halves of the ingest FIFO are out of reset, and
+the ring node answers with status 2'b10 until the core is out of reset. The
+receiver may keep sending during rst_rx_n or rst_core_n. The effects of each
+reset alone are given in the interface document, section 6.
+
+7 Host operation
+================
+
+The host configures CFAR, GATE, FILTER and CAL0 to CAL3 through the ring
+between frames, and sets CTRL.READBACK before the first beat of the frame that
+is to be read back. rcp is node 4'h3 on the ring. After each frame the host
+receives one header beat and one beat for each live track on rpt_data, and
+irq_frame pulses for one clk_core cycle after the last of them. A readback
+follows irq_frame. The host must keep rpt_ready high for the throughput of
+the specification, section 6, to hold. A long stall of rpt_ready delays the
+next frame's Doppler pass, and the receiver is held off once the ingest FIFO
+is full.
+
+8 Scan
 ======
 
-In shift mode (test_mode and scan_en at 1) all three clocks run at 25 MHz in
-phase and the scan flops form 8 chains from scan_in to scan_out. The SRAMs are
-not on the chains and keep their BIST ports tied off. scan_out is low while
-test_mode is 0.
+Shift mode has test_mode and scan_en at 1, and all three clocks at 25 MHz
+(40.0 ns) in phase. The resets bypass their synchronizers in test mode, so
+they must be held high while the chains shift. The scan flops form 8 chains
+from scan_in[i] to scan_out[i]. Each chain starts and ends on clk_core
+registers, so the scan ports are timed on clk_core alone (section 5.1). The
+chains of final-16 are listed below.
 
-5 Hand-off views
-================
+================================  ============================
+Figure                            final-16
+================================  ============================
+chains                            8
+flops in a chain                  1,505 to 1,506
+lockup latches (sg13g2_dllrq_1)   10 in all
+shift cycles for one load         1,506 (60.24 us at 25 MHz)
+================================  ============================
+
+The SRAMs are not on the chains and keep their BIST ports tied off. The clock
+gates are forced on by scan_en, and scan_out is low while test_mode is 0.
+Capture (scan_en at 0 with test_mode at 1) has no constraints of its own,
+because the specification's modes are func and shift only.
+
+9 Revision B
+============
+
+Revision B is made by timing ECO rounds on revision A's frozen layout of run
+final-16 (the specification, section 12). The RTL, floorplan, macro
+placement, pins, power grid and clock tree structure stay as in revision A,
+so sections 2, 3 and 8 hold for both revisions. An ECO round may resize cells
+and add or move at most 2% of the instances (standard cells, antenna diodes
+and SRAMs, without fill), with no new flops.
+
+For the chip, revision B differs from revision A as listed below.
+
+========================================  ============  ============
+Item                                      Revision A    Revision B
+========================================  ============  ============
+clk_core period                           8.333 ns      8.0 ns
+clk_core setup uncertainty                0.25 ns       0.24 ns
+netlist, parasitics, timing models, GDS   final-16      ECO rounds
+========================================  ============  ============
+
+The other clocks, the port budgets, the crossing bounds, the reset minimums
+and shift mode are the same. Resized cells can change the insertion delays
+and port arcs, so revision B's figures come from its own views and from the
+records of its ECO runs (eco-N). This document holds none of them.
+
+10 Hand-off views
+=================
 
 Each revision is delivered as the files below, written by ``make views``
 (revision A) and ``make views-b`` (revision B) from the final layout.
@@ -77,9 +412,8 @@ rcp_func.sdc           func constraints, with the revision's clk_core period
 rcp_shift.sdc          shift constraints
 =====================  ======================================================
 
-The timing models hold setup and hold with the block's own 5% derates, but
-their clock-to-output and clock insertion delays are nominal. The chip's
-timing must therefore derate the block's cell delays by 0.95 early and 1.05
-late, as the block's SDC does, and must not derate its checks. Each model is
-written from the func constraints without the input drivers, so an input's
-arcs start at an ideal edge at the pin.
+Each model is written from the func constraints without the input drivers,
+so an input's arcs start at an ideal edge at the pin. ``make check-views``
+holds each model to the layout's own port paths at its corner. On the views
+of final-16 it passes at all three corners, with 560 arcs in each within
+0.010 ns.
