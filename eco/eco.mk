@@ -87,6 +87,7 @@ $(foreach round,$(B_ROUNDS),$(eval $(call eco_round,$(round),$(shell expr $(roun
 # revision A's results stay as they are
 B_VARIANT = b
 B_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rcp/$(B_VARIANT)
+B_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/rcp/$(B_VARIANT)
 
 $(B_OUT)/final.def: $(B_LAST)/layout.def $(B_LAST)/timing.txt
 	cp $(B_LAST)/layout.odb $(B_OUT)/final.odb
@@ -98,7 +99,7 @@ $(B_OUT)/final.v: $(B_OUT)/final.def eco/write_netlist.tcl
 	DB_IN=$(B_OUT)/final.odb VERILOG_OUT=$@ FILL_CELLS="$(FILL_CELLS)" $(PIN) $(PNR_SCRIPT) eco/write_netlist.tcl
 
 $(B_OUT)/final.gds: $(B_OUT)/final.def flow/gds_pins.py
-	@mkdir -p $(B_RESULTS)
+	@mkdir -p $(B_RESULTS) $(B_LOGS)
 	cp $(B_OUT)/final.def $(B_RESULTS)/6_final.def
 	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v FLOW_VARIANT=$(B_VARIANT) do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(B_RESULTS)/6_final.gds $@ $$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(B_OUT)/final.def)
