@@ -122,3 +122,32 @@ Round 2 resized 42 cells, moved 12 and routed 103 nets anew.
 6 Sign-off's reading
 ====================
 
+Run b-slack-2 ran the sign-off command's slack, electrical, frozen and goals
+checks on B's final layout (eco-2 on final-16). Its frozen check passed all
+six kept parts (ports, logic, clock tree, pins, pin order and outline). Its
+timer read the worst slacks below, in ns.
+
+=====  ======  =========  =========
+Mode   Corner  Setup      Hold
+=====  ======  =========  =========
+func   slow    +0.081     +0.349
+func   typ     +2.170     +0.192
+func   fast    +2.856     +0.117
+shift  slow    +0.986     +0.349
+shift  typ     +3.712     +0.192
+shift  fast    +5.195     +0.117
+=====  ======  =========  =========
+
+The equivalence of B's final netlist with the RTL (``make equivalence-b``)
+ended EQUIVALENT, with scan_en and test_mode at 0. B's GDS was written from
+the final database with A's pin step (631 pin shapes, 163 labels, as A's).
+
+7 Unchecked and open
+====================
+
+* The project's clock report reads 0.164 ns of clock slew at the slow corner
+  at clkbuf_2_0_0__3178_/A, exactly as on final-16, since the rounds leave the
+  tree alone. It is revision A's listed miss.
+* Round 1 alone misses by 23 ps on final-16, so revision B needs both rounds.
+* Sign-off's DRC, LVS, antenna, IR drop and power checks did not run on B's
+  layout, and no whole sign-off run was made.
