@@ -18,7 +18,8 @@ include tools/sim.mk
 
 ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early \
     scan cts global-route route final check-final gds scan-sim reset-x equivalence \
-    views check-views check-views-bad
+    views check-views check-views-bad \
+    eco eco-check eco-check-fail equivalence-b views-b check-views-b
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -73,13 +74,20 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
 # Sign-off: every check
 # ----------------------------------------------------------------------------
 
-# Rebuilds from synthesis to GDS, then runs the project's own checks of the
-# final layout and every check of the sign-off command. Each runs whatever
-# the others find, and the target fails at the end if any of them failed.
-signoff: gds
+# Rebuilds both revisions from synthesis to GDS, then runs the project's own
+# checks of each final layout and every check of the sign-off command, on
+# revision A and then on revision B. Each runs whatever the others find, and
+# the target fails at the end if any of them failed.
+B_CHECKS = CLOCK_DB=build/rcp_b/final.odb SCAN_NETLIST=build/rcp_b/final.v RESET_X_NETLIST=build/rcp_b/final.v
+
+signoff: gds eco
 	status=0; \
-	for target in check-final clock-report scan-sim reset-x; do \
+	for target in check-final clock-report scan-sim reset-x check-views; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL: make $$target"; status=1; }; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/a || status=1; \
+	for target in eco-check clock-report scan-sim reset-x check-views-b; do \
+	  $(MAKE) --no-print-directory $(B_CHECKS) $$target || { echo "FAIL: make $$target (revision B)"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/rcp_b.toml -j 8 --out build/signoff/b || status=1; \
 	exit $$status
