@@ -127,3 +127,30 @@ router violations, unrouted nets             0, 0               0, 0
 Final-16's final netlist is equivalent to the RTL (eqcheck), its 8 scan
 chains shift (longest 1,506 flops) and every control output is known after
 reset from X. The full sign-off run of final-16 is full-16 (section 6).
+
+6 Full sign-off run on final-16
+===============================
+
+The full run of the sign-off command on final-16 (full-16) passed 26 checks
+and failed four, listed below. Setup slack was +0.158 ns and hold +0.117 ns
+over both modes and the three corners, and equiv, rtl, gatesim, drc, lvs,
+crossings, clocks, sdc and exceptions passed.
+
+::
+
+    FAIL  parasitics   2 of 152568 loaded nets have no or partial parasitics:
+                       rx_data[15], rx_data[15]_buffered
+    ERROR power        the parasitics do not fit the layout
+                       (instance port_buffer_rx_data\[15\]:A not found)
+    ERROR ir           as power
+    FAIL  record       power_mw not measured; wire length 1.1908e+07 against
+                       1.2189e+07 recorded from full-10
+    SIGNOFF FAIL rcp (not signed off): 26 passed
+
+The port buffer that flow/port_cells.tcl adds on an input with more than one
+load takes its net's name, and for rx_data[15] that puts the bus index inside
+the instance and net names. Sign-off's extraction does not map those names
+back. The fix is to give the buffer and its net plain names, which changes the
+frozen layout and is left to the next freeze. Two earlier attempts at this run
+were stopped when the machine ran out of memory, once by a second sign-off run
+started by a dry run of make signoff, whose recipe calls make.
