@@ -47,8 +47,12 @@ foreach bterm [$block getBTerms] {
   }
 
   if {[llength $iterms] > 1 && [$bterm getIoType] eq "INPUT"} {
-    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[$net getName]"]
-    set inner [odb::dbNet_create $block "[$net getName]_buffered"]
+    # Plain names: a bus index inside an instance or net name (rx_data[15])
+    # is not mapped back by the sign-off extraction, so rx_data[15] gives
+    # port_buffer_rx_data_15 and rx_data_15_buffered.
+    set plain [string map {[ _ ] {}} [$net getName]]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$plain"]
+    set inner [odb::dbNet_create $block "${plain}_buffered"]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $inner
