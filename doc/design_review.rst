@@ -171,8 +171,8 @@ runs are named by their plusargs (for example test=resets).
 ================================
 
 The routed layout of revision A was reviewed again before its freeze, by the
-project's own clock report, final gate and timing runs at revision B's clock.
-Each finding below is given in the same form as in section 1.
+project's own clock report, final gate and timing runs at revision B's clock,
+and by the full sign-off runs. Each finding below is given in the same form as in section 1.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,14 @@ Each finding below is given in the same form as in section 1.
      - Revision A holds signal transitions to 1.0 ns and builds the reset
        tree (L3). Revision B's rounds resize the rest.
      - runs b-start and eco-1
+   * - L7
+     - The full sign-off run of final-16 could not extract two nets, nor
+       measure power and IR drop: the port buffer added on rx_data[15] took
+       its net's name, with the bus index inside the instance and net names,
+       which the sign-off extraction does not map back.
+     - medium
+     - The port buffer and its net get plain names (port_buffer_rx_data_15,
+       rx_data_15_buffered). The layout is otherwise the same, and is frozen
+       again as final-17.
+     - run full-17 (parasitics at every corner, power 75.59 mW, IR drop
+       0.115%), record final-17

@@ -463,13 +463,20 @@ recorded in the table of the design review.
 12 Netlist and layout freeze
 ============================
 
-The netlist and the layout of revision A are frozen at run final-16. The
-last change to their scripts and constraints is commit 148f737, and make on
+The netlist and the layout of revision A are frozen at run final-17. The
+last change to their scripts and constraints is commit d466cb7, and make on
 any later commit of this project rebuilds the same database with the same
 thread count. Revision B starts from that database (build/rcp/final.def)
 and may only resize cells, and add or move at most 2% of its instances, with
 no new flops. The RTL, floorplan, macro placement, pins, power grid and clock
 tree structure stay as revision A has them.
+
+Final-17 differs from final-16 only in the names of one port buffer and its
+net: the buffer on rx_data[15] is port_buffer_rx_data_15 and drives
+rx_data_15_buffered, since sign-off's extraction does not map a bus index
+inside a name back to the layout. The placement of every instance is the
+same in both (sign-off's layout tables of runs full-16 and full-17 match with
+those two names mapped).
 
 Revision B's instance count is that of revision A's final layout without
 fill cells (the kit has no tap cells): its standard cells, antenna diodes and

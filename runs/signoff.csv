@@ -1,17 +1,17 @@
 name,figure,value
 rcp,bench_doppler_cycles,3081
 rcp,bench_rest_cycles,4279
-rcp,cell_area_um2,2.03703e+06
+rcp,cell_area_um2,2.06541e+06
 rcp,core_area_um2,6.84189e+06
 rcp,die_area_um2,6.99981e+06
 rcp,die_aspect,5
-rcp,excepted_endpoints,5681
+rcp,excepted_endpoints,5683
 rcp,exceptions,29
-rcp,hold_slack_ns,0.126577
+rcp,hold_slack_ns,0.117446
 rcp,max_delays_ns,8
 rcp,period_ns,8.333
-rcp,power_mw,77.0911
-rcp,setup_slack_ns,0.139366
-rcp,synth_cells,122905
-rcp,timed_endpoints,55917
-rcp,wire_length_um,1.21891e+07
+rcp,power_mw,75.5948
+rcp,setup_slack_ns,0.158379
+rcp,synth_cells,124076
+rcp,timed_endpoints,55919
+rcp,wire_length_um,1.19079e+07

@@ -114,7 +114,7 @@ reason = "answer data, held stable and taken by the ring behind the synchronized
 # Budget of the timing rounds
 # ----------------------------------------------------------------------------
 # 2% of revision A's 151,386 instances other than fill at its freeze
-# (final-16: 151,366 standard cells, 1 antenna diode and 19 SRAMs; the
+# (final-17: 151,366 standard cells, 1 antenna diode and 19 SRAMs; the
 # library has no tap cell)
 [[goal]]
 figure = "eco_cells_changed"
