@@ -251,3 +251,11 @@ and by the full sign-off runs. Each finding below is given in the same form as i
        again as final-17.
      - run full-17 (parasitics at every corner, power 75.59 mW, IR drop
        0.115%), record final-17
+   * - L8
+     - Revision B's power check ran the workload at revision A's 8.333 ns
+       while B signs off at 8.0 ns, so power and IR drop of B were not
+       judged (run full-b2).
+     - low
+     - B's configuration passes the bench's period plusarg to the workload
+       (period_ns=8.0).
+     - run b-power (77.59 mW, IR drop 0.120%), run full-b3

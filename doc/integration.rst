@@ -13,11 +13,11 @@ rcp is one flat hard block in IHP SG13G2 with 19 SRAMs, placed in the slot
 between the receiver's digital front end (south) and the host subsystem
 (north). Its outline is a 5:1 rectangle of 5,916.00 x 1,183.20 um (run
 synth-1). Revision A runs clk_core at 8.333 ns (120 MHz) and is frozen at run
-final-16 (the specification, section 12). Revision B runs it at 8.0 ns
+final-17 (the specification, section 12). Revision B runs it at 8.0 ns
 (125 MHz) and is made from that layout by timing ECO rounds (section 9).
 
 The pins, straps and timing figures below are read from the final layout of
-run final-16 and from the hand-off views built from it (section 10). The
+run final-17 and from the hand-off views built from it (section 10). The
 supply is 1.2 V nominal, and the corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -29,7 +29,7 @@ supply is 1.2 V nominal, and the corners are slow (1.08 V, 125 C), typical
 
 Signal pins lie on the north and south edges only, each group in the gap
 between two SRAM banks of its strip. The east and west edges have no signal
-pins. The corridors and the clk_core gap of final-16 are listed below, with x
+pins. The corridors and the clk_core gap of final-17 are listed below, with x
 measured from the block's west edge. The middle of the edge is at
 x = 2,958.00 um.
 
@@ -44,7 +44,7 @@ clk_core         north  3,288.10 to 3,308.10    3,298.08                1
                         (u_bank_3, u_bank_4)
 ===============  =====  ======================  ======================  =====
 
-In final-16 the north corridor's centre is 504.2 um west of the middle and the
+In final-17 the north corridor's centre is 504.2 um west of the middle and the
 south corridor's is 504.7 um east of it. Pins sit on a 0.96 um step, with one
 Metal2 and one Metal4 pin on most steps. Each signal pin is 0.20 um wide and
 reaches 0.72 um into the block (clk_core 1.00 um). The bits of a bus are not
@@ -54,7 +54,7 @@ abstract (rcp.lef).
 2.2 Pin list
 ------------
 
-The pins of final-16 are listed below by interface. A bus is given by the x
+The pins of final-17 are listed below by interface. A bus is given by the x
 range of its bit centres.
 
 =================  ==============  =====  =====  =================  ====================
@@ -99,7 +99,7 @@ is drawn on TopMetal2, which is left to the chip.
 ----------
 
 VDD and VSS enter the block through vertical TopMetal1 straps over its whole
-height, which are the block's supply pins. The straps of final-16 are listed
+height, which are the block's supply pins. The straps of final-17 are listed
 below.
 
 =====  ======  =========  =========  ==================================  ===============
@@ -118,7 +118,7 @@ straps from above with TopMetal2 and TopVia2.
 ---------------------------------
 
 The abstract also holds one short TopMetal1 piece of each net near the east
-edge, listed below (final-16). Each piece joins the rails of a strip of cell
+edge, listed below (final-17). Each piece joins the rails of a strip of cell
 rows between the detection list's SRAM and the east edge (x 5,898.72 to
 5,905.92 um, 36 standard cells besides fill) to the long Metal1 rail at the
 strip's top edge (from x = 1,329.12 um), which the straps feed. The pieces are therefore
@@ -150,17 +150,26 @@ the cells, and the chip keeps what remains between its supply and the
 straps.
 
 The static drop of each rail and the power at the workload are listed below.
-They are taken from run full-16, the full sign-off run of final-16.
+They are taken from run full-17, the full sign-off run of final-17, at the
+typical corner, with the block fed over all 235 TopMetal1 pin shapes of each
+rail (its own share only), and the workload is the bench's test=workload in
+mode func.
 
-==========================  ================  ======================
-Figure                      Limit             Measured
-==========================  ================  ======================
-static IR drop, VDD         3% (36 mV)        see run full-16
-static IR drop, VSS         3% (36 mV)        see run full-16
-left for the chip, each     3% less the       see run full-16
-rail                        block's drop
-power at the workload       \-                see run full-16
-==========================  ================  ======================
+==========================  ================  ==============================
+Figure                      Limit             Measured (run full-17)
+==========================  ================  ==============================
+static IR drop, VDD         3% (36 mV)        0.084% (1.01 mV)
+static IR drop, VSS         3% (36 mV)        0.115% (1.38 mV)
+left for the chip, each     3% less the       2.88% (34.6 mV), VSS the
+rail                        block's drop      tighter rail
+power at the workload       \-                75.59 mW (internal 53.69,
+                                              switching 21.87, leakage 0.03;
+                                              clock 18.24, SRAMs 7.99)
+==========================  ================  ==============================
+
+The worst drop of both rails is at the SRAM clock buffers by bank 12's slice
+(x 757 um, y 711 to 715 um). The drop inside the chip's TopMetal2 grid down
+to the block's straps is the chip's to measure.
 
 4 Clocks
 ========
@@ -192,7 +201,7 @@ clk_core and clk_ring with the host subsystem's tree and clk_rx with the
 receiver's. The port budgets (section 5) count from each clock's mean arrival
 at the block's registers, so the chip's interface registers should see their
 clock at that mean. The project's clock report gives the arrival at every
-register clock pin on extracted wires, listed below in ns (final-16). It
+register clock pin on extracted wires, listed below in ns (final-17). It
 counts from the input of the sg13g2_buf_4 that the constraints put at each
 clock port, with the 5% late derate.
 
@@ -211,7 +220,7 @@ corner. The clock report has no typical corner.
 The timing models give each clock's least and greatest insertion as
 min_clock_tree_path and max_clock_tree_path tables over the input
 transition. Their values for a rising edge with no transition at the pin are
-listed below in ns (final-16). They are nominal, without the block's
+listed below in ns (final-17). They are nominal, without the block's
 derates, and they start at an ideal edge at the pin, so they read lower than
 the clock report. The least figure of clk_core is at the SRAM clock pins,
 which the tree clocks about 0.5 ns ahead of their slice registers (the
@@ -262,7 +271,7 @@ bound.
 
 The timing models hold the arcs of the signal ports in func at the three
 corners. The worst setup and hold of each input are listed below in ns, over
-its bits and both edges, with no transition at the pins (final-16). These
+its bits and both edges, with no transition at the pins (final-17). These
 checks already hold the block's 5% derates.
 
 ==============  ==========  ========================  ========================
@@ -279,7 +288,7 @@ ring_in         clk_ring    1.285 / 0.759 / 0.443     -0.247 / -0.126 / -0.062
 
 The clock-to-output delays of the outputs are listed below in ns, from the
 least to the greatest over bits and edges, at 20 fF of load and with no
-transition at the clock pin (final-16). They are nominal, as the clock
+transition at the clock pin (final-17). They are nominal, as the clock
 insertion is.
 
 ==============  ==========  ==============  ==============  ==============
@@ -351,10 +360,10 @@ Shift mode has test_mode and scan_en at 1, and all three clocks at 25 MHz
 they must be held high while the chains shift. The scan flops form 8 chains
 from scan_in[i] to scan_out[i]. Each chain starts and ends on clk_core
 registers, so the scan ports are timed on clk_core alone (section 5.1). The
-chains of final-16 are listed below.
+chains of final-17 are listed below.
 
 ================================  ============================
-Figure                            final-16
+Figure                            final-17
 ================================  ============================
 chains                            8
 flops in a chain                  1,505 to 1,506
@@ -371,7 +380,7 @@ because the specification's modes are func and shift only.
 ============
 
 Revision B is made by timing ECO rounds on revision A's frozen layout of run
-final-16 (the specification, section 12). The RTL, floorplan, macro
+final-17 (the specification, section 12). The RTL, floorplan, macro
 placement, pins, power grid and clock tree structure stay as in revision A,
 so sections 2, 3 and 8 hold for both revisions. An ECO round may resize cells
 and add or move at most 2% of the instances (standard cells, antenna diodes
@@ -384,8 +393,15 @@ Item                                      Revision A    Revision B
 ========================================  ============  ============
 clk_core period                           8.333 ns      8.0 ns
 clk_core setup uncertainty                0.25 ns       0.24 ns
-netlist, parasitics, timing models, GDS   final-16      ECO rounds
+netlist, parasitics, timing models, GDS   final-17      ECO rounds
+power at the workload, typical corner     75.59 mW      77.59 mW
+static IR drop, VDD / VSS                 0.084% /      0.087% /
+                                          0.115%        0.120%
 ========================================  ============  ============
+
+Power and IR drop are from sign-off runs full-17 (revision A) and b-power
+(revision B, the workload at 8.0 ns), each fed over all TopMetal1 pin shapes
+of each rail.
 
 The other clocks, the port budgets, the crossing bounds, the reset minimums
 and shift mode are the same. Resized cells can change the insertion delays
@@ -415,5 +431,5 @@ rcp_shift.sdc          shift constraints
 Each model is written from the func constraints without the input drivers,
 so an input's arcs start at an ideal edge at the pin. ``make check-views``
 holds each model to the layout's own port paths at its corner. On the views
-of final-16 it passes at all three corners, with 560 arcs in each within
+of final-17 it passes at all three corners, with 560 arcs in each within
 0.010 ns.

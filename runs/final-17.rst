@@ -80,4 +80,64 @@ sign-off run of final-17 with the pending list as committed is full-17b
 3 Closing sign-off run full-17b
 ===============================
 
-See section 3 of this record once the run has ended.
+``signoff run signoff/rcp.toml -j 8`` on final-17 with the pending list as
+committed (full-17b) ended in SIGNOFF PASS: 30 checks passed and 4 were not
+applicable (frozen, rebuilt, levels, faults). The record check compared its
+18 figures with runs/signoff.csv and passed.
+
+::
+
+    PASS  lvs, drc, power, ir, parasitics, slack, corners, electrical,
+          routing, macros, antenna, grid, equiv, rtl, gatesim, crossings,
+          clocks, sdc, exceptions, constrained, coverage, mutants, bench,
+          design, lock, size, placement, structure, goals, record
+    figures: power_mw=75.595 setup_slack_ns=0.15838 hold_slack_ns=0.11745
+             wire_length_um=1.1908e+07
+    SIGNOFF PASS rcp: 30 passed; not applicable: frozen, rebuilt, levels,
+                 faults
+
+The kit's extra DRC rules (a copy of the configuration with
+decks.extra_rules = true, ``--only drc``) were started on final-17 beside
+these runs and stopped after 93 minutes, unfinished, when free memory fell
+under 5 GB during full-17b. They have not run to the end on the frozen
+layout.
+
+4 Revision B on final-17
+========================
+
+``make eco`` reran both ECO rounds on final-17 (8 threads). The rounds made
+the same changes as on final-16 (records eco-1 and eco-2): round 1 from
+-0.163 ns (TNS -6.543 ns) to +0.100 ns by the layout's timer, 570 cells
+resized and 128 moved; round 2 from -0.023 ns after routing, 42 resized
+and 12 moved. Together, against final-17: 609 resized, 140 moved, 0 added,
+0 removed, 140 of the 3,027 instances that the budget allows; the project's
+frozen check passed (macros, power grid, budget and registers), and the
+netlist is EQUIVALENT to the RTL (eqcheck). A clean-checkout CI run at
+commit 3c65c83 rebuilt the same final.def for A and for B, byte for byte.
+
+The full sign-off run of B (full-b2, ``signoff run signoff/rcp_b.toml -j 8
+--record``) passed 28 checks, frozen among them (ports, logic, clock tree,
+pins, pin order and outline unchanged) and the budget goal (140 of 3,027),
+with setup +0.081 ns and hold +0.117 ns at 8.0 ns over both modes and three
+corners. It failed power, and IR drop with it, because the workload ran
+clk_core at A's 8.333 ns:
+
+::
+
+    FAIL  power   period/clk_core: the workload test=workload runs clk_core
+                  at 8.333 ns, and the mode func signs it off at 8 ns
+    ERROR ir      the workload's power is not known
+
+B's configuration now passes the bench's own period plusarg to the
+workload (test=workload +period_ns=8.0). Power and IR drop alone
+(b-power, ``--only power,ir``) then read:
+
+::
+
+    PASS  power   77.59 mW on the run test=workload +period_ns=8.0, mode
+                  func, typ (internal 55.18, switching 22.38, leakage
+                  0.034; clock 18.91, macros 7.97)
+    PASS  ir      VDD 0.087 % (1.04 mV), VSS 0.120 % (1.43 mV) against 3 %
+
+The closing full run of B with that configuration is full-b3: it had not ended
+at the commit of this record.

@@ -41,6 +41,7 @@ final-10    GDS          flow 06ef6d4            +0.149    0.000     +0.127    0
 synth-3     placement    flow 1d3deed, ties      +0.560    0.000     -0.684    \-        \-     1.947
                          shared in synthesis
 final-16    GDS          flow 148f737            +0.154    0.000     +0.118    0         0      2.065
+final-17    GDS          flow d466cb7            +0.154    0.000     +0.118    0         0      2.065
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
@@ -50,7 +51,10 @@ figures are on the nominal extraction with the platform's via resistance,
 which read its worst path 1.09 ns better than sign-off did (record of route-14
 to final-10, section 3). The sign-off runs of final-6, final-8 and final-10 are
 in the same record (sections 6 and 7); full-10 ends in SIGNOFF PASS with
-+0.139 ns of setup and +0.127 ns of hold.
++0.139 ns of setup and +0.127 ns of hold. Final-16's run full-16 is in its
+own record (section 6). Final-17, the frozen layout, has its runs full-17 and
+full-17b (SIGNOFF PASS, +0.158 ns setup, +0.117 ns hold) and revision B's
+runs full-b2, b-power and full-b3 in record final-17.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,

@@ -15,3 +15,19 @@ rcp,setup_slack_ns,0.158379
 rcp,synth_cells,124076
 rcp,timed_endpoints,55919
 rcp,wire_length_um,1.19079e+07
+rcp_b,bench_doppler_cycles,3081
+rcp_b,bench_rest_cycles,4279
+rcp_b,cell_area_um2,2.06752e+06
+rcp_b,core_area_um2,6.84189e+06
+rcp_b,die_area_um2,6.99981e+06
+rcp_b,die_aspect,5
+rcp_b,eco_cells_changed,140
+rcp_b,excepted_endpoints,5683
+rcp_b,exceptions,29
+rcp_b,hold_slack_ns,0.117446
+rcp_b,max_delays_ns,8
+rcp_b,period_ns,8
+rcp_b,setup_slack_ns,0.080978
+rcp_b,synth_cells,124076
+rcp_b,timed_endpoints,55919
+rcp_b,wire_length_um,1.19122e+07

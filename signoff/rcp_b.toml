@@ -36,6 +36,14 @@ name = "shift"
 sdc  = ["constraints/rcp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The bench's workload at revision B's core period; the bench takes the
+# period from its period_ns plusarg (8.333 ns without it)
+[power]
+workload = "test=workload +period_ns=8.0"
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules run on one core and took over 90 minutes on this
