@@ -139,5 +139,18 @@ workload (test=workload +period_ns=8.0). Power and IR drop alone
                   0.034; clock 18.91, macros 7.97)
     PASS  ir      VDD 0.087 % (1.04 mV), VSS 0.120 % (1.43 mV) against 3 %
 
-The closing full run of B with that configuration is full-b3: it had not ended
-at the commit of this record.
+The closing full run of B with that configuration (full-b3, ``signoff run
+signoff/rcp_b.toml -j 8 --record``) ended in SIGNOFF PASS: 30 checks passed,
+and rebuilt, levels, faults and record (figures written, not compared) were
+not applicable. Its 17 figures are in runs/signoff.csv.
+
+::
+
+    PASS  frozen   6 of 6 (ports, logic, clock_tree, pins, pin_order,
+                   outline: 0 changes)
+    PASS  goals    6 of 6, eco_cells_changed 140 (at most 3027)
+    PASS  power    77.59 mW at 8.0 ns;  PASS ir; PASS slack 39 of 39
+    figures: setup_slack_ns=0.080978 hold_slack_ns=0.11745 period_ns=8
+             power_mw=77.593 wire_length_um=1.1912e+07
+    SIGNOFF PASS rcp_b: 30 passed; not applicable: rebuilt, levels, faults,
+                 record

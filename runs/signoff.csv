@@ -27,6 +27,7 @@ rcp_b,exceptions,29
 rcp_b,hold_slack_ns,0.117446
 rcp_b,max_delays_ns,8
 rcp_b,period_ns,8
+rcp_b,power_mw,77.593
 rcp_b,setup_slack_ns,0.080978
 rcp_b,synth_cells,124076
 rcp_b,timed_endpoints,55919
