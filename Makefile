@@ -10,7 +10,7 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack reset-x signoff equivalence
+.PHONY: ci bench mutants coverage model-check engine-benches place-slack reset-x signoff equivalence drc-extra
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -91,3 +91,17 @@ signoff: gds eco
 	done; \
 	$(SIGNOFF) run signoff/rcp_b.toml -j 8 --out build/signoff/b || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on revision A's final layout
+# ----------------------------------------------------------------------------
+# Whole runs leave the extra rules out, as a release run of over 10,000 cells
+# does. This runs drc alone with them, from a copy of the configuration that
+# differs only in decks.extra_rules (run drc-extra-17j, record final-17,
+# section 3: 9,722 s at 8 threads, most of it in one part of the deck that
+# runs on one core). The grep stops the target if the copy did not turn
+# them on.
+drc-extra: gds
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/rcp_extra.toml
+	grep -q '^extra_rules = true$$' build/rcp_extra.toml
+	$(SIGNOFF) run build/rcp_extra.toml -j 8 --only drc --out build/signoff/drc-extra

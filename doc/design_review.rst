@@ -259,3 +259,13 @@ and by the full sign-off runs. Each finding below is given in the same form as i
      - B's configuration passes the bench's period plusarg to the workload
        (period_ns=8.0).
      - run b-power (77.59 mW, IR drop 0.120%), run full-b3
+   * - L9
+     - The kit's extra DRC rules, which whole runs leave out above 10,000
+       cells, had never run to the end on a final layout: five of their six
+       parts ran on final-2 (run full-1, stopped by a full disk), and a run on
+       final-17 beside full-17b was stopped after 93 minutes for want of
+       memory.
+     - low
+     - make drc-extra runs drc alone with the extra rules on revision A's
+       final layout, at 8 threads, with no other sign-off run beside it.
+     - run drc-extra-17j (862 rules, 0 markers, 9,722 s), record final-17

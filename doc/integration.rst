@@ -433,3 +433,9 @@ so an input's arcs start at an ideal edge at the pin. ``make check-views``
 holds each model to the layout's own port paths at its corner. On the views
 of final-17 it passes at all three corners, with 560 arcs in each within
 0.010 ns.
+
+The GDS holds the block's cells, filler cells and wires, but no metal or
+active fill. The kit's density rules were not checked on it; fill and the
+density check are left to the chip's top level. The kit's DRC rules, the
+extra ones included, found no marker on final-17's GDS (runs full-17b and
+drc-extra-17j, record final-17, section 3).

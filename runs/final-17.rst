@@ -96,11 +96,35 @@ applicable (frozen, rebuilt, levels, faults). The record check compared its
     SIGNOFF PASS rcp: 30 passed; not applicable: frozen, rebuilt, levels,
                  faults
 
-The kit's extra DRC rules (a copy of the configuration with
-decks.extra_rules = true, ``--only drc``) were started on final-17 beside
-these runs and stopped after 93 minutes, unfinished, when free memory fell
-under 5 GB during full-17b. They have not run to the end on the frozen
-layout.
+The kit's extra DRC rules were first started on final-17 beside these runs
+on one thread, and stopped after 93 minutes, unfinished, when free memory
+fell under 5 GB during full-17b. They were then run alone, with no other
+run on the machine, as run drc-extra-17j: ``--only drc`` at 8 threads on a
+copy of the configuration with decks.extra_rules = true, the command that
+``make drc-extra`` now holds (its copy differs from the one run only in
+comments). It read the same final.def (sha256 875f5a3e...) and final.gds
+(5b064b3a...) as full-17b. It took 9,722 s; the run splits the extra rules
+into six parts, and the front-end part, on one core, took 9,130 s of it
+(peak 5.8 GB). Excerpt of its log and report.json::
+
+    PASS  drc          3 of 3 items passed, 9722 s
+          gds/wires   0 shapes of the database are missing from the GDS
+          gds/cells   0 cells differ between the GDS and the database
+          deck        ran 862 KLayout rules
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+                RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist
+                (the kit's)
+          note: density was not checked
+    figures: drc_violations=0
+    SIGNOFF PARTIAL rcp_extra (not signed off): 1 passed; not run: every
+                 other check
+
+Every marker database of the run (front end, back end, wells and extra
+parts 0 to 5) is empty, so there was no marker to fix. The whole runs full-17b
+and full-b3 ran 590 rules without the extra ones. The kit's density rules
+were checked in none of these runs: the block's GDS holds no metal fill,
+which is left to the chip's top level (integration notes, section on the
+hand-off files).
 
 4 Revision B on final-17
 ========================

@@ -54,7 +54,8 @@ in the same record (sections 6 and 7); full-10 ends in SIGNOFF PASS with
 +0.139 ns of setup and +0.127 ns of hold. Final-16's run full-16 is in its
 own record (section 6). Final-17, the frozen layout, has its runs full-17 and
 full-17b (SIGNOFF PASS, +0.158 ns setup, +0.117 ns hold) and revision B's
-runs full-b2, b-power and full-b3 in record final-17.
+runs full-b2, b-power and full-b3 in record final-17, with the run of the
+kit's extra DRC rules, drc-extra-17j (0 markers).
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,

@@ -46,8 +46,9 @@ workload = "test=workload +period_ns=8.0"
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The kit's extra DRC rules run on one core and took over 90 minutes on this
-# 7 mm2 die, so whole runs leave them out, as a release run does
+# The kit's extra DRC rules took 9,722 s on this 7 mm2 die (run drc-extra-17j
+# on final-17, 0 markers), so whole runs leave them out, as a release run
+# does; make drc-extra runs drc alone with them on revision A
 [decks]
 extra_rules = false
 
