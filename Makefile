@@ -9,17 +9,18 @@ include flow/flow.mk
 include tools/sim.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/rev1.mk
 
-.PHONY: ci bench mutants coverage model-check engine-benches place-slack reset-x signoff equivalence drc-extra
+.PHONY: ci bench bench-a1 mutants coverage model-check engine-benches place-slack reset-x signoff signoff-1.0 equivalence drc-extra
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench coverage mutants model-check engine-benches place check-floorplan place-slack early \
-    scan cts global-route route final check-final gds scan-sim reset-x equivalence \
-    views check-views check-views-bad \
-    eco eco-check eco-check-fail equivalence-b views-b check-views-b
+ci: bench bench-a1 rev1-tests-frozen coverage mutants model-check engine-benches place check-floorplan \
+    place-slack early scan cts global-route route final check-final gds scan-sim reset-x equivalence \
+    check-views-bad eco eco-check eco-check-fail equivalence-b \
+    eco-a1 eco-b1 equivalence-a1 equivalence-b1 eco-check-a1 eco-check-b1
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -27,6 +28,10 @@ ci: bench coverage mutants model-check engine-benches place check-floorplan plac
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
+
+# The bench of the patched copy, which revisions A1 and B1 are built from
+bench-a1: build/rev1/design.json
+	$(SIGNOFF) run signoff/rcp_a1.toml -j 4 --only lock,design,bench --out build/signoff/bench-a1
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only mutants --out build/signoff/mutants
@@ -74,15 +79,32 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
 # Sign-off: every check
 # ----------------------------------------------------------------------------
 
-# Rebuilds both revisions from synthesis to GDS, then runs the project's own
-# checks of each final layout and every check of the sign-off command, on
-# revision A and then on revision B. Each runs whatever the others find, and
-# the target fails at the end if any of them failed.
+# Release 1.1: rebuilds revisions A and B from synthesis to GDS, then A1 and
+# B1 through the functional ECO, and runs the project's own checks of A1's
+# and B1's final layouts and every check of the sign-off command on each.
+# Each runs whatever the others find, and the target fails at the end if any
+# of them failed.
+A1_CHECKS = CLOCK_DB=build/rcp_a1/final.odb SCAN_NETLIST=build/rcp_a1/final.v RESET_X_NETLIST=build/rcp_a1/final.v
+B1_CHECKS = CLOCK_DB=build/rcp_b1/final.odb SCAN_NETLIST=build/rcp_b1/final.v RESET_X_NETLIST=build/rcp_b1/final.v
+
+signoff: gds eco eco-a1 eco-b1
+	status=0; \
+	for target in eco-check-a1 check-final-a1 clock-report scan-sim reset-x check-views-a1; do \
+	  $(MAKE) --no-print-directory $(A1_CHECKS) $$target || { echo "FAIL: make $$target (revision A1)"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/rcp_a1.toml -j 8 --out build/signoff/a1 || status=1; \
+	for target in eco-check-b1 check-final-b1 clock-report scan-sim reset-x check-views-b1; do \
+	  $(MAKE) --no-print-directory $(B1_CHECKS) $$target || { echo "FAIL: make $$target (revision B1)"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/rcp_b1.toml -j 8 --out build/signoff/b1 || status=1; \
+	exit $$status
+
+# Release 1.0: the same for revisions A and B
 B_CHECKS = CLOCK_DB=build/rcp_b/final.odb SCAN_NETLIST=build/rcp_b/final.v RESET_X_NETLIST=build/rcp_b/final.v
 
-signoff: gds eco
+signoff-1.0: gds eco
 	status=0; \
-	for target in check-final clock-report scan-sim reset-x check-views; do \
+	for target in check-final clock-report scan-sim reset-x check-views-a; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL: make $$target"; status=1; }; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/a || status=1; \

@@ -131,6 +131,8 @@ def main():
     parser.add_argument("--liberty", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
         "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
+    parser.add_argument("--percent", type=float, default=BUDGET_PERCENT,
+                        help="instances that may be added or moved, in percent of the start's")
     options = parser.parse_args()
 
     try:
@@ -177,10 +179,10 @@ def main():
              and final_counted[name][1:5] != start_counted[name][1:5]]
     resized = [name for name in final_counted if name in start_counted
                and final_counted[name][0] != start_counted[name][0]]
-    budget = int(len(start_counted) * BUDGET_PERCENT / 100.0)
+    budget = int(len(start_counted) * options.percent / 100.0)
     print(f"instances: {len(start_counted)} in the start (fill and taps apart), "
           f"{len(added)} added, {len(moved)} moved, {len(resized)} resized, {len(removed)} removed")
-    print(f"budget: {len(added) + len(moved)} added or moved of {budget} ({BUDGET_PERCENT:g}%)")
+    print(f"budget: {len(added) + len(moved)} added or moved of {budget} ({options.percent:g}%)")
     if len(added) + len(moved) > budget:
         failures.append(f"{len(added) + len(moved)} instances added or moved, over the {budget} allowed")
 

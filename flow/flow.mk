@@ -235,7 +235,7 @@ $(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
 
 .PHONY: check-floorplan early picture
 check-floorplan: $(OUT)/placed.def
-	CHECK_DEF=$(OUT)/placed.def CHECK_UNITS=$(OUT)/synth_units.txt $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_DEF=$(OUT)/placed.def CHECK_UNITS=$(OUT)/synth_units.txt $(PNR_SCRIPT) flow/check_floorplan.tcl
 
 # The scanned design, since the constraints bound the chains' lockup paths
 early: $(OUT)/scanned.def

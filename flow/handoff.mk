@@ -112,11 +112,14 @@ $(eval $(call views_rules,b,B,$(VIEWS_B_DB),8.0))
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-b check-views check-views-a check-views-b check-views-bad
+# Release 1.1 hands off revisions A1 and B1 (eco/rev1.mk); the views of
+# release 1.0's A and B stay buildable by targets of their own
+.PHONY: views views-a views-b check-views check-views-a check-views-b check-views-bad
 
-views: $(VIEWS_FILES_a)
+views: views-a1 views-b1
+views-a: $(VIEWS_FILES_a)
 views-b: $(VIEWS_FILES_b)
-check-views: check-views-a
+check-views: check-views-a1 check-views-b1
 
 # ----------------------------------------------------------------------------
 # The checks on bad input
