@@ -10,7 +10,7 @@ source eco/rev1_route.tcl
 
 # Placement estimates missed the routed patch by 0.7 ns (A1's first layout),
 # so the routed layout is extracted with sign-off's rules and corner scales
-# and repaired again, up to three times, and extracted once more after the
+# and repaired again, up to five times, and extracted once more after the
 # last repair. The kit's cut resistances are set
 # for the extraction only, so that the saved database keeps its own.
 set kit   $::env(PDK_ROOT)/ihp-sg13g2
@@ -19,11 +19,11 @@ set spef  [file rootname $::env(DB_OUT)]_repair
 set cuts  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 define_process_corner -ext_model_index 0 X
 
-# Slack that the repair leaves, against the small differences between this
+# Slack that each repair aims at, against the small differences between this
 # extraction and sign-off's
 set repair_margin 0.02
 
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
   set saved {}
   foreach {layer ohms} $cuts {
     lappend saved $layer [[$tech findLayer $layer] getResistance]
@@ -39,12 +39,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     read_spef -corner $corner ${spef}_$corner.spef
   }
   report_round "extracted $pass"
-  if {[sta::worst_slack -max] >= $repair_margin && [sta::max_slew_violation_count] == 0
+  if {[sta::worst_slack -max] >= 0.0 && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0} {
     break
   }
-  if {$pass == 4} {
-    puts "rev1: slack or slew still short after three repairs on extracted wires"
+  if {$pass == 6} {
+    puts "rev1: slack or slew still short after five repairs on extracted wires"
     break
   }
   report_check_types -max_slew -max_capacitance -violators

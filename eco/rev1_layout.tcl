@@ -183,6 +183,12 @@ foreach request $requests {
   } else {
     set nets [lmap name $candidates {$block findNet $name}]
   }
+  # A port's own net is taken only where no buffered copy of it serves,
+  # so that every port keeps its cells by its pin
+  set buffered [lmap net $nets {expr {$net ne "NULL" && ![llength [$net getBTerms]] ? $net : [continue]}}]
+  if {[llength $buffered]} {
+    set nets $buffered
+  }
   set best ""
   set best_distance 0
   foreach net $nets {
