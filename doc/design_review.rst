@@ -269,3 +269,58 @@ and by the full sign-off runs. Each finding below is given in the same form as i
      - make drc-extra runs drc alone with the extra rules on revision A's
        final layout, at 8 threads, with no other sign-off run beside it.
      - run drc-extra-17j (862 rules, 0 markers, 9,722 s), record final-17
+
+3 Findings after release 1.0
+============================
+
+A reading of the frozen RTL against the interface document found the three
+interface faults below. They are fixed as a late functional change on the
+routed databases of both revisions, giving revisions A1 and B1 (the
+specification, section 13). Each test was run on the frozen RTL first and
+failed there (make rev1-tests-frozen, record rev1-eco, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The report stream did not say whether a readback follows. With frames
+       back to back, a host that sets CTRL.READBACK to 1 after irq_frame of
+       frame N and to 0 after irq_frame of N+1 arms frame N+2, because N+1
+       sampled CTRL before irq_frame of N. The host then reads N+2's header
+       and tracks as cube words.
+     - medium
+     - Header bits 12:11 carry the readback mode armed for the frame, the
+       value that the sequencer sampled at its first beat.
+     - test=readback: 11 frames back to back, CTRL.READBACK written 4 times
+       before and 4 times after irq_frame, every header field against the
+       model and the beats after each header against what it announces
+   * - F2
+     - rst_ring_n cleared u_ring.header asynchronously while clk_core could
+       still be taking the address and write flag, two to three core cycles
+       after ring bit 54. Part of the address could clear, so CAL1 (0x09)
+       could be half loaded or CTRL (0x01) take the data.
+     - low, rare
+     - The header has no reset, like the data field. Neither is read before
+       a full header has shifted in.
+     - test=reset_ring: rst_ring_n asserted in each of 6 core cycles after
+       the request toggle, for writes and reads, with every register read
+       back; assertion a_request_stable holds address, write flag and data
+       from the toggle to the core's access
+   * - F3
+     - rx_ready stayed high for up to 3 clk_rx edges after rst_core_n fell,
+       and the beats taken then were dropped when the FIFO pointers cleared,
+       losing the frame that they start.
+     - low
+     - rst_core_n also resets the receiver half asynchronously: the
+       receiver's reset synchronizer takes rst_rx_n and rst_core_n together,
+       so rx_ready falls at the assertion and rises after release through
+       that synchronizer.
+     - test=reset_core: rst_core_n asserted at 10 phases of one clk_rx
+       period while a beat is offered in every cycle; no beat may be taken
+       while it is low, and the next frame is checked against the model

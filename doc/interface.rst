@@ -131,8 +131,15 @@ Bits           Width    Content
 [32:26]        7        detections dropped because no track slot was free
 [25:13]        13       Doppler pass cycles of this frame, from the pass's start
                         to its last write, saturating at 8,191
-[12:0]         13       zero
+[12:11]        2        CTRL.READBACK as sampled for this frame (section 3.2),
+                        which tells whether a readback follows irq_frame
+[10:0]         11       zero
 =============  =======  ====================================================
+
+The host learns from bits 12:11 of each header which readback follows that
+frame's reports, and must read the beats after irq_frame by that field, not by
+the CTRL value that it last wrote. With frames back to back, a frame can
+sample CTRL before irq_frame of the frame ahead of it.
 
 A track beat is defined as follows. Fixed-point fields have 6 fraction bits.
 
@@ -281,16 +288,22 @@ Reset           Minimum  Effect
 rst_core_n      150 ns   Core logic, registers, tracks and the frame in progress are
                          cleared; rpt_valid and irq_frame are low. Both halves of
                          the ingest FIFO and of the ring handshake are reset: rx_ready
-                         is low and the ring node answers with status 2'b10 until the
-                         core is out of reset. Ingest restarts at the next rx_sof.
+                         falls as rst_core_n is asserted, and the ring node answers
+                         with status 2'b10 until the core is out of reset. Ingest
+                         restarts at the next rx_sof.
 rst_rx_n        50 ns    Both halves of the ingest FIFO are reset and rx_ready is low.
                          The frame in ingest is dropped and ingest restarts at the next
                          rx_sof. A frame already complete is processed and reported.
 rst_ring_n      150 ns   The ring node and both halves of the ring handshake are reset;
-                         ring_out is 0. Registers keep their values.
+                         ring_out is 0. Registers keep their values. A register write
+                         that the core is taking when rst_ring_n is asserted either
+                         takes effect in full or not at all.
 ==============  =======  ===========================================================
 
-A minimum length covers three cycles of the slowest clock that the reset must
+The receiver half's reset synchronizer takes rst_rx_n and rst_core_n
+together, so either reset clears rx_ready asynchronously and releases it
+through that synchronizer on clk_rx. No beat is accepted while rst_core_n is
+low. A minimum length covers three cycles of the slowest clock that the reset must
 clear, rounded up (3 x 16.026 ns is 48.08 ns for rst_rx_n). After a reset ends, rx_ready rises only when both halves of the FIFO are
 out of reset, and a ring packet is answered normally once both halves of the
 handshake are out of reset. A beat offered in the first cycle in which rx_ready
@@ -303,3 +316,24 @@ In shift mode (test_mode and scan_en at 1, all clocks 25 MHz in phase) the
 scan flops form 8 chains from scan_in[i] to scan_out[i]. scan_out is forced low
 while test_mode is 0. The SRAMs are not on the chains, and the clock gates are
 forced on by scan_en.
+
+8 Revisions
+===========
+
+This document describes revisions A1 and B1 of release 1.1. Revisions A and B
+of release 1.0 differ from them at the ports in three points only, listed
+below. Host software that works with A1 and B1 must read the readback mode from
+each header. With A and B it must not change CTRL.READBACK while frames arrive
+back to back, and must not rely on a register write in progress across
+rst_ring_n.
+
+=============================  ======================================  ======================================
+Point                          Revisions A and B (release 1.0)         Revisions A1 and B1 (release 1.1)
+=============================  ======================================  ======================================
+Header bits 12:11              zero                                    CTRL.READBACK as sampled for the frame
+rst_ring_n during a register   part of the address could clear, so     the write takes effect in full or not
+write that the core takes      a wrong register could take the data    at all
+rx_ready when rst_core_n is    high for up to 3 clk_rx edges, whose     low from the assertion
+asserted                       beats were dropped
+=============================  ======================================  ======================================
+

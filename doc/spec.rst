@@ -481,3 +481,45 @@ those two names mapped).
 Revision B's instance count is that of revision A's final layout without
 fill cells (the kit has no tap cells): its standard cells, antenna diodes and
 SRAMs. A cell added or moved by an ECO round counts once against 2% of it.
+
+13 Release 1.1: functional ECO
+==============================
+
+Release 1.1 fixes three interface faults of the frozen RTL (design review,
+findings F1 to F3) as a late functional change on the routed databases of
+both revisions. Revision A1 is revision A's final layout (run final-17) with
+the change, at clk_core 8.333 ns. Revision B1 is revision B's final layout
+(run full-b3) with the same change, at 8.0 ns. The RTL, scripts and
+constraints of A and B stay as they are, so that make still rebuilds both.
+
+The change is held in eco/ as two patches that make applies to a copy of the
+sources in build/rev1/src: the tests and the model first, then the RTL fix.
+The copy is synthesized with revision A's synthesis script. The registers
+whose fan-in changes are found by comparing the new synthesis with the routed
+netlist, net by net, on random patterns of the registers, ports and SRAM
+outputs, and by structure where a net is almost constant on them. Their new
+cones are copied into the routed database down to the nets that it already
+holds, gates left without a load are removed, the new cells are placed by
+their loads and repaired, and the changed nets are routed again. The final
+netlist must be equivalent to the patched RTL.
+
+The targets of the ECO are listed below. They come on top of the limits of
+each revision's base, which its sign-off configuration includes unchanged.
+
+==========================================  =====================================
+Target                                      A1 and B1
+==========================================  =====================================
+Cells added plus cells moved, fill apart    at most 0.1% of the start's instances
+                                            (151 of 151,386 for both)
+Flops added                                 none
+Frozen against the start                    ports, pins, pin order, outline and
+                                            the clock tree
+B1 against revision A's final layout        at most 2% added or moved, no new
+                                            flop, SRAMs and power grid unchanged
+Equivalence                                 final netlist equal to the patched RTL
+==========================================  =====================================
+
+Static IR drop of A1 and B1 is measured with the block fed where the chip's
+TopMetal2 straps would cross its TopMetal1 straps, under the assumption that
+the chip runs horizontal TopMetal2 straps of each net on a 200 um pitch, VDD
+and VSS alternating (integration notes, section 3.3).
