@@ -20,7 +20,7 @@ include tools/sim.mk
 ci: bench bench-a1 rev1-tests-frozen coverage mutants model-check engine-benches place check-floorplan \
     place-slack early scan cts global-route route final check-final gds scan-sim reset-x equivalence \
     check-views-bad eco eco-check eco-check-fail equivalence-b \
-    eco-a1 eco-b1 equivalence-a1 equivalence-b1 eco-check-a1 eco-check-b1
+    eco-a1 eco-b1 equivalence-rev1 equivalence-a1 equivalence-b1 eco-check-a1 eco-check-b1
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage

@@ -63,6 +63,23 @@ $(REV1)/edits_b1.tcl: $(REV1)/synth.v $(B_OUT)/final.v eco/rev1_pins.txt eco/con
 	python3 eco/cone_patch.py $(REV1)/synth.v $(B_OUT)/final.v eco/rev1_pins.txt $@ > $(REV1)/edits_b1.log
 	cat $(REV1)/edits_b1.log
 
+# The same cones on revision A's synthesized netlist give the netlist that
+# sign-off compares A1's and B1's final netlists with. The new synthesis
+# maps unchanged logic differently (a multiplier of the beamformer among
+# it), which sign-off's own equivalence could not decide in its time.
+$(REV1)/edits_synth.tcl: $(REV1)/synth.v $(OUT)/synth.v eco/rev1_pins.txt eco/cone_patch.py eco/netlist_cones.py
+	python3 eco/cone_patch.py $(REV1)/synth.v $(OUT)/synth.v eco/rev1_pins.txt $@ > $(REV1)/edits_synth.log
+	head -2 $(REV1)/edits_synth.log
+
+$(REV1)/patched_synth.v: $(REV1)/edits_synth.tcl eco/rev1_netlist.tcl
+	NETLIST_IN=$(OUT)/synth.v EDITS=$< VERILOG_OUT=$@ $(PNR_SCRIPT) eco/rev1_netlist.tcl \
+	  > $(REV1)/patched_synth.log 2>&1 || { tail -20 $(REV1)/patched_synth.log; exit 1; }
+	grep '^rev1' $(REV1)/patched_synth.log
+
+.PHONY: equivalence-rev1
+equivalence-rev1: $(REV1)/patched_synth.v
+	$(call EQUIV_CMD,$(REV1)/design.json,$(REV1),$(REV1)/patched_synth.v)
+
 # ----------------------------------------------------------------------------
 # Layouts: A1 on A's final layout, B1 on B's
 # ----------------------------------------------------------------------------
@@ -130,8 +147,8 @@ endef
 $(eval $(call rev1_layout_rules,a1,$(A1_OUT),$(OUT),$(B_OUT)/round_0/parasitics,8.333))
 $(eval $(call rev1_layout_rules,b1,$(B1_OUT),$(B_OUT),$(B_LAST)/parasitics,$(B_PERIOD)))
 
-eco-a1: $(A1_OUT)/final.def $(A1_OUT)/final.v $(A1_OUT)/final.gds
-eco-b1: $(B1_OUT)/final.def $(B1_OUT)/final.v $(B1_OUT)/final.gds
+eco-a1: $(A1_OUT)/final.def $(A1_OUT)/final.v $(A1_OUT)/final.gds $(REV1)/patched_synth.v
+eco-b1: $(B1_OUT)/final.def $(B1_OUT)/final.v $(B1_OUT)/final.gds $(REV1)/patched_synth.v
 eco-rev1: eco-a1 eco-b1
 
 # ----------------------------------------------------------------------------

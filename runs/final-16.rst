@@ -85,7 +85,7 @@ lengthened the nets above them, and the registers' clocks spread by 0.87 ns.
 In final-14 the worst pin (0.223 ns) was a leaf net that the tree builder
 had routed 1.9 mm round the east bank for 0.63 mm of span, and the tracker's
 gated tree root drove four inv_16 inputs (0.181 ns). Final-15 met the limit
-at both corners, but its netlist was not equivalent to the RTL: eqcheck
+at both corners, but its netlist was not equivalent to the RTL: the check
 found 2,145 registers without a relation, because the repair had moved loads
 between drivers of the same clock and arrival behind different clock gates.
 The CTS netlist of the same run was equivalent. Final-16 moves a load only to
@@ -124,7 +124,7 @@ port cells over 100 um from their pin        75                 0
 router violations, unrouted nets             0, 0               0, 0
 ===========================================  =================  =================
 
-Final-16's final netlist is equivalent to the RTL (eqcheck), its 8 scan
+Final-16's final netlist is equivalent to the RTL (equivalence check), its 8 scan
 chains shift (longest 1,506 flops) and every control output is known after
 reset from X. The full sign-off run of final-16 is full-16 (section 6).
 

@@ -38,7 +38,7 @@ router violations, unrouted nets             0, 0
 global routing overflow (tracks)             0
 ===========================================  =================
 
-Its final netlist is EQUIVALENT to the RTL (eqcheck, scan_en and test_mode
+Its final netlist is EQUIVALENT to the RTL (equivalence check, scan_en and test_mode
 held at 0), its 8 scan chains shift (longest 1,506 flops, simulator) and
 every control output is known after reset from X (reset-x). The clock slew
 at the slow corner stays listed (clock_slew in the pending list).
@@ -136,7 +136,7 @@ resized and 128 moved; round 2 from -0.023 ns after routing, 42 resized
 and 12 moved. Together, against final-17: 609 resized, 140 moved, 0 added,
 0 removed, 140 of the 3,027 instances that the budget allows; the project's
 frozen check passed (macros, power grid, budget and registers), and the
-netlist is EQUIVALENT to the RTL (eqcheck). A clean-checkout CI run at
+netlist is EQUIVALENT to the RTL (equivalence check). A clean-checkout CI run at
 commit 3c65c83 rebuilt the same final.def for A and for B, byte for byte.
 
 The full sign-off run of B (full-b2, ``signoff run signoff/rcp_b.toml -j 8

@@ -15,6 +15,23 @@ rcp,setup_slack_ns,0.158379
 rcp,synth_cells,124076
 rcp,timed_endpoints,55919
 rcp,wire_length_um,1.19079e+07
+rcp_a1,bench_doppler_cycles,3081
+rcp_a1,bench_rest_cycles,4279
+rcp_a1,cell_area_um2,2.06544e+06
+rcp_a1,core_area_um2,6.84189e+06
+rcp_a1,die_area_um2,6.99981e+06
+rcp_a1,die_aspect,5
+rcp_a1,eco_cells_changed,77
+rcp_a1,excepted_endpoints,5715
+rcp_a1,exceptions,29
+rcp_a1,hold_slack_ns,0.117446
+rcp_a1,max_delays_ns,8
+rcp_a1,period_ns,8.333
+rcp_a1,power_mw,75.6035
+rcp_a1,setup_slack_ns,0.128561
+rcp_a1,synth_cells,124247
+rcp_a1,timed_endpoints,55893
+rcp_a1,wire_length_um,1.19175e+07
 rcp_b,bench_doppler_cycles,3081
 rcp_b,bench_rest_cycles,4279
 rcp_b,cell_area_um2,2.06752e+06

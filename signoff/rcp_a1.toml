@@ -10,10 +10,11 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
-# The patched copy's design and bench, its synthesis, and the layout of the
-# functional patch on revision A's final layout
+# The patched copy's design and bench, revision A's synthesis with the
+# patch's cones from the new synthesis (make equivalence-rev1 proves it equal
+# to the patched RTL), and the layout of the functional patch on revision A's final layout
 [files]
-synth = "build/rev1/synth.v"
+synth = "build/rev1/patched_synth.v"
 def   = "build/rcp_a1/final.def"
 gds   = "build/rcp_a1/final.gds"
 
