@@ -49,3 +49,20 @@ rcp_b,setup_slack_ns,0.080978
 rcp_b,synth_cells,124076
 rcp_b,timed_endpoints,55919
 rcp_b,wire_length_um,1.19122e+07
+rcp_b1,bench_doppler_cycles,3081
+rcp_b1,bench_rest_cycles,4279
+rcp_b1,cell_area_um2,2.06768e+06
+rcp_b1,core_area_um2,6.84189e+06
+rcp_b1,die_area_um2,6.99981e+06
+rcp_b1,die_aspect,5
+rcp_b1,eco_cells_changed,86
+rcp_b1,excepted_endpoints,5715
+rcp_b1,exceptions,29
+rcp_b1,hold_slack_ns,0.117446
+rcp_b1,max_delays_ns,8
+rcp_b1,period_ns,8
+rcp_b1,power_mw,77.5988
+rcp_b1,setup_slack_ns,0.065252
+rcp_b1,synth_cells,124247
+rcp_b1,timed_endpoints,55893
+rcp_b1,wire_length_um,1.19205e+07
