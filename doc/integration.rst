@@ -15,6 +15,8 @@ between the receiver's digital front end (south) and the host subsystem
 synth-1). Revision A runs clk_core at 8.333 ns (120 MHz) and is frozen at run
 final-17 (the specification, section 12). Revision B runs it at 8.0 ns
 (125 MHz) and is made from that layout by timing ECO rounds (section 9).
+Release 1.1 hands off revisions A1 and B1, which are A and B with a late
+functional ECO (section 11).
 
 The pins, straps and timing figures below are read from the final layout of
 run final-17 and from the hand-off views built from it (section 10). The
@@ -411,8 +413,9 @@ records of its ECO runs (eco-N). This document holds none of them.
 10 Hand-off views
 =================
 
-Each revision is delivered as the files below, written by ``make views``
-(revision A) and ``make views-b`` (revision B) from the final layout.
+Each revision is delivered as the files below, written from the final
+layout by ``make views-a`` (revision A), ``make views-b`` (revision B) and
+``make views`` (revisions A1 and B1, section 11.2).
 
 =====================  ======================================================
 File                   Contents
@@ -439,3 +442,64 @@ active fill. The kit's density rules were not checked on it; fill and the
 density check are left to the chip's top level. The kit's DRC rules, the
 extra ones included, found no marker on final-17's GDS (runs full-17b and
 drc-extra-17j, record final-17, section 3).
+
+11 Revisions A1 and B1
+======================
+
+Revisions A1 and B1 are revisions A and B with a functional ECO on their
+routed layouts that fixes three interface faults (design review, section 3;
+the specification, section 13). The pins, outline, power grid, SRAMs and
+clock tree are those of A and B, so sections 2, 3, 4 and 8 hold for them,
+and A1 and B1 keep A's and B's clk_core periods. At most 0.1% of the
+instances are added or moved, with no new flop (record rev1-eco). For the
+chip and its host software, A1 and B1 differ from A and B as listed below.
+
+==================================  ===================================  ===================================
+Item                                Revisions A and B                    Revisions A1 and B1
+==================================  ===================================  ===================================
+Header bits 12:11                   zero                                 CTRL.READBACK as sampled for the
+                                                                         frame
+Host reading a readback             must not change CTRL.READBACK        reads the mode from each header
+                                    while frames arrive back to back
+rst_ring_n during a register write  a wrong register could take the      the write takes effect in full or
+                                    data                                 not at all
+rx_ready when rst_core_n falls      high for up to 3 clk_rx edges,       low from the assertion
+                                    whose beats are dropped
+rst_core_n to the receiver          through a synchronizer of clk_rx     also asynchronously, on the
+                                                                         receiver's reset synchronizer
+Netlist, parasitics, models, GDS    final-17 and revision B's rounds     the ECO of A and of B
+==================================  ===================================  ===================================
+
+The receiver may keep sending during rst_core_n as before; no beat is taken
+while it is low. The interface document, section 8, states the same for the
+host.
+
+11.1 IR drop at the chip's straps
+---------------------------------
+
+Sign-off of A1 and B1 feeds the block's static IR drop where the chip's
+TopMetal2 straps would cross the block's TopMetal1 straps, not over every
+TopMetal1 pin shape as for A and B. The chip is assumed to run horizontal
+TopMetal2 straps of each net on a 200 um pitch, VDD and VSS alternating,
+with the first VDD strap 50 um and the first VSS strap 150 um above the
+block's bottom edge, so that each of the 78 full-height straps of each net is
+fed at 6 points (``signoff/rcp_sources.toml``, written by
+``eco/power_sources.py``). A chip grid with a wider pitch gives a larger
+drop inside the block. The figures are below.
+
+==========================  ================  ===================================
+Figure                      Limit             Measured
+==========================  ================  ===================================
+static IR drop, A1          3% (36 mV)        0.137% VSS, 0.114% VDD (a1-rec)
+static IR drop, B1          3% (36 mV)        0.143% VSS, 0.119% VDD (b1-rec)
+power at the workload, A1   \-                75.60 mW (a1-rec)
+power at the workload, B1   \-                77.60 mW (b1-rec)
+==========================  ================  ===================================
+
+11.2 Views
+----------
+
+``make views`` writes A1's and B1's views into ``build/views/a1`` and
+``build/views/b1``, with the same files as section 10. ``make views-a`` and
+``make views-b`` still write A's and B's.
+

@@ -42,6 +42,10 @@ synth-3     placement    flow 1d3deed, ties      +0.560    0.000     -0.684    \
                          shared in synthesis
 final-16    GDS          flow 148f737            +0.154    0.000     +0.118    0         0      2.065
 final-17    GDS          flow d466cb7            +0.154    0.000     +0.118    0         0      2.065
+a1-rec      GDS (ECO)    A1, eco a37a0a8 on      +0.129    0.000     +0.117    0         0      2.065
+                         final-17
+b1-rec      GDS (ECO)    B1, eco a37a0a8 on      +0.065    0.000     +0.117    0         0      2.068
+                         full-b3
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
@@ -55,7 +59,10 @@ in the same record (sections 6 and 7); full-10 ends in SIGNOFF PASS with
 own record (section 6). Final-17, the frozen layout, has its runs full-17 and
 full-17b (SIGNOFF PASS, +0.158 ns setup, +0.117 ns hold) and revision B's
 runs full-b2, b-power and full-b3 in record final-17, with the run of the
-kit's extra DRC rules, drc-extra-17j (0 markers).
+kit's extra DRC rules, drc-extra-17j (0 markers). Revisions A1 and B1 of
+release 1.1 are in record rev1-eco; their rows are taken from the sign-off
+runs a1-rec and b1-rec, which recorded their figures, at revision A's and
+B's periods.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
