@@ -200,6 +200,9 @@ netlist with the same cones copied in from the new synthesis
 swept), written by ``eco/rev1_netlist.tcl``. make equivalence-rev1 proves it
 equal to the patched RTL. Sign-off's equiv then proved A1's final netlist equal to it (run a1-equiv, 6 of 6 items in 59 s).
 
+A1's closing run with --release (a1-rel, at commit a306fc2) ends in SIGNOFF
+PASS: 31 checks passed, with the 19 recorded figures compared (record).
+
 a1-rec's other figures, which it recorded: setup +0.129 ns and hold +0.117 ns
 over both modes and three corners, 77 instances added or moved against 151,
 no frozen item changed (ports, pins, pin order, outline, clock tree), 0
