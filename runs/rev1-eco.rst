@@ -211,7 +211,9 @@ drop 0.114% on VDD and 0.137% on VSS (1.65 mV) fed at the assumed TopMetal2
 crossings. Coverage is 97.6% of lines and 94.6% of branches, and the mutants
 caught are 29 of 30 and 19 of 20.
 
-B1's first full run (b1-rec, with --record) was started before that change and compared with the new synthesis, so its equiv failed in the same way. It passed the other 29 checks and recorded its figures: setup +0.065 ns at 8.0 ns and hold +0.117 ns over both modes and three corners, 86 instances added or moved against 151, no frozen item changed, 0 router and 0 DRC markers, LVS clean, 77.60 mW at the workload at 8.0 ns, and static IR drop 0.119% on VDD and 0.143% on VSS (1.71 mV) at the assumed crossings. Coverage and mutants are as for A1.
+B1's first full run (b1-rec, with --record) was started before that change and compared with the new synthesis, so its equiv failed in the same way. It passed the other 29 checks and recorded its figures: setup +0.065 ns at 8.0 ns and hold +0.117 ns over both modes and three corners, 86 instances added or moved against 151, no frozen item changed, 0 router and 0 DRC markers, LVS clean, 77.60 mW at the workload at 8.0 ns, and static IR drop 0.119% on VDD and 0.143% on VSS (1.71 mV) at the assumed crossings. Coverage and mutants are as for A1. B1's closing run with --release (b1-rel,
+at commit a3ef348, with the patched synthesis as reference) ends in SIGNOFF
+PASS: 31 checks passed, with the 19 recorded figures compared.
 
 7 Unchecked and weak points
 ===========================
