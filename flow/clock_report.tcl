@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl : insertion delay, skew and clock slew at one corner
+# clock_report.tcl : insertion delay, skew and clock slew at one corner and mode
 # ----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner   $::env(CORNER)
+set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set label    "$corner $mode"
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -37,7 +39,7 @@ if {$corner eq "slow"} {
 }
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
-source constraints/rcp_func.sdc
+source constraints/rcp_$mode.sdc
 set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 
@@ -92,6 +94,7 @@ proc value {iterm property} {
 set worst_slew 0.0
 set worst_slew_pin ""
 set slew_count 0
+set slew_misses {}
 set sram_pins {}
 foreach clock {clk_core clk_rx clk_ring} {
   set registers {}
@@ -102,10 +105,13 @@ foreach clock {clk_core clk_rx clk_ring} {
     foreach iterm [$net getITerms] {
       set slew [value $iterm slew_max]
       if {$slew eq ""} {
-        result 0 "$corner $clock: no timing at [pin_name $iterm]"
+        result 0 "$label $clock: no timing at [pin_name $iterm]"
         continue
       }
       incr slew_count
+      if {$slew > $max_slew} {
+        lappend slew_misses [list $slew [pin_name $iterm]]
+      }
       if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_slew_pin [pin_name $iterm]
@@ -134,7 +140,7 @@ foreach clock {clk_core clk_rx clk_ring} {
     lappend latencies [value $iterm arrival_max_rise]
   }
   if {![llength $latencies]} {
-    result 0 "$corner $clock: no registers found on the tree"
+    result 0 "$label $clock: no registers found on the tree"
     continue
   }
   set latencies [lsort -real $latencies]
@@ -147,16 +153,21 @@ foreach clock {clk_core clk_rx clk_ring} {
   set high [lindex $latencies end]
   set spread [expr {max($high - $mean, $mean - $low)}]
   puts [format "%-5s %-9s registers %6d  insertion %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
-    $corner $clock [llength $latencies] $low $high $mean [expr {$high - $low}]]
+    $label $clock [llength $latencies] $low $high $mean [expr {$high - $low}]]
   if {$clock eq "clk_core" && $corner eq "slow"} {
-    result [expr {$high <= $max_insertion}] [format "%s %s insertion delay %.3f ns (at most %.1f)" $corner $clock $high $max_insertion]
+    result [expr {$high <= $max_insertion}] [format "%s %s insertion delay %.3f ns (at most %.1f)" $label $clock $high $max_insertion]
   }
-  result [expr {$spread <= $max_from_mean}] [format "%s %s registers within %.3f ns of the mean (at most %.2f)" $corner $clock $spread $max_from_mean]
+  result [expr {$spread <= $max_from_mean}] [format "%s %s registers within %.3f ns of the mean (at most %.2f)" $label $clock $spread $max_from_mean]
   dict set means $clock $mean
 }
 
+# Each pin over the limit is named, the worst first
+foreach miss [lsort -real -decreasing -index 0 $slew_misses] {
+  lassign $miss slew pin
+  puts [format "FAIL %s clock slew %.3f ns at %s (at most %.2f)" $label $slew $pin $max_slew]
+}
 result [expr {$slew_count > 0 && $worst_slew <= $max_slew}] \
-  [format "%s clock slew at most %.3f ns over %d tree pins, at %s (at most %.2f)" $corner $worst_slew $slew_count $worst_slew_pin $max_slew]
+  [format "%s clock slew at most %.3f ns over %d tree pins, at %s (at most %.2f)" $label $worst_slew $slew_count $worst_slew_pin $max_slew]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins ahead of their slice registers
@@ -184,20 +195,20 @@ foreach iterm $sram_pins {
     }
   }
   if {!$count} {
-    result 0 "$corner [pin_name $iterm]: no registers within $slice_reach um"
+    result 0 "$label [pin_name $iterm]: no registers within $slice_reach um"
     continue
   }
   set lead [expr {$sum / $count - [value $iterm arrival_max_rise]}]
   if {$corner ne "slow"} {
-    puts [format "%-5s %s leads %d registers by %.3f ns" $corner [pin_name $iterm] $count $lead]
+    puts [format "%-5s %s leads %d registers by %.3f ns" $label [pin_name $iterm] $count $lead]
     continue
   }
   result [expr {$lead >= [lindex $sram_lead_range 0] && $lead <= [lindex $sram_lead_range 1]}] \
-    [format "%s %s leads %d registers by %.3f ns (%.2f to %.2f)" $corner [pin_name $iterm] $count $lead {*}$sram_lead_range]
+    [format "%s %s leads %d registers by %.3f ns (%.2f to %.2f)" $label [pin_name $iterm] $count $lead {*}$sram_lead_range]
 }
 
 if {$failures} {
-  puts "clock report at $corner: $failures failures"
+  puts "clock report at $label: $failures failures"
   exit 1
 }
-puts "clock report at $corner: every limit met"
+puts "clock report at $label: every limit met"

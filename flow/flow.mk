@@ -216,11 +216,15 @@ SCAN_NETLIST    ?= $(OUT)/final.v
 SCAN_CHAINS     ?= $(OUT)/scan_chains.txt
 
 .PHONY: clock-report scan-sim
+# Both corners and both modes run to the end; the target fails after them if
+# any missed, and each miss names its corner, mode and pin
 clock-report: $(CLOCK_DB)
-	set -o pipefail; for corner in slow fast; do \
-	  DB_IN=$(CLOCK_DB) CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) \
-	    $(PNR_SCRIPT) flow/clock_report.tcl | grep -E '^(PASS|FAIL|slow|fast|clock report)' || exit 1; \
-	done
+	set -o pipefail; status=0; for corner in slow fast; do for mode in func shift; do \
+	  DB_IN=$(CLOCK_DB) CORNER=$$corner MODE=$$mode PARASITICS=$(CLOCK_PARASITICS) \
+	    $(PNR_SCRIPT) flow/clock_report.tcl | grep -E '^(PASS|FAIL|slow|fast|clock report)' || status=1; \
+	done; done; \
+	[ $$status = 0 ] || echo "FAIL clock report: a limit missed at a corner or mode (lines above)"; \
+	exit $$status
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
 	@mkdir -p $(SIM_DIR)
