@@ -10,8 +10,10 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include eco/rev1.mk
+-include eco/rev2.mk
 
-.PHONY: ci bench bench-a1 mutants coverage model-check engine-benches place-slack reset-x signoff signoff-1.0 equivalence drc-extra
+.PHONY: ci bench bench-a1 mutants coverage model-check engine-benches place-slack reset-x signoff signoff-1.1 signoff-1.0 \
+        equivalence drc-extra
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -20,7 +22,8 @@ include tools/sim.mk
 ci: bench bench-a1 rev1-tests-frozen coverage mutants model-check engine-benches place check-floorplan \
     place-slack early scan cts global-route route final check-final gds scan-sim reset-x equivalence \
     check-views-bad eco eco-check eco-check-fail equivalence-b \
-    eco-a1 eco-b1 equivalence-rev1 equivalence-a1 equivalence-b1 eco-check-a1 eco-check-b1
+    eco-a1 eco-b1 equivalence-rev1 eco-check-a1 eco-check-b1 \
+    eco-a2 eco-b2 equivalence-a2 equivalence-b2 eco-check-a2 eco-check-b2 glitch-check-fails
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -79,21 +82,46 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
 # Sign-off: every check
 # ----------------------------------------------------------------------------
 
-# Release 1.1: rebuilds revisions A and B from synthesis to GDS, then A1 and
-# B1 through the functional ECO, and runs the project's own checks of A1's
-# and B1's final layouts and every check of the sign-off command on each.
+# Release 1.2: rebuilds revisions A and B from synthesis to GDS, then A1 and
+# B1 through the functional ECO and A2 and B2 through the clock-tree and
+# noise ECO, and runs the project's own checks of A2's and B2's final layouts
+# and every check of the sign-off command on each, with the release bars.
 # Each runs whatever the others find, and the target fails at the end if any
-# of them failed.
+# of them failed. One sign-off run at a time: two side by side ran out of
+# memory on a 47 GB machine.
+A2_CHECKS = CLOCK_DB=build/rcp_a2/final.odb SCAN_NETLIST=build/rcp_a2/final.v RESET_X_NETLIST=build/rcp_a2/final.v
+B2_CHECKS = CLOCK_DB=build/rcp_b2/final.odb SCAN_NETLIST=build/rcp_b2/final.v RESET_X_NETLIST=build/rcp_b2/final.v
+SIGNOFF_JOBS ?= 12
+A2_TARGETS = eco-check-a2 check-final-a2 clock-report glitch-check-a2 scan-sim reset-x equivalence-a2 \
+             equivalence-a2-test equivalence-test-fails check-views-a2
+B2_TARGETS = eco-check-b2 check-final-b2 clock-report glitch-check-b2 scan-sim reset-x equivalence-b2 \
+             equivalence-b2-test check-views-b2
+
+signoff: gds eco eco-a1 eco-b1 eco-a2 eco-b2
+	status=0; \
+	for target in $(A2_TARGETS); do \
+	  $(MAKE) --no-print-directory $(A2_CHECKS) $$target || { echo "FAIL: make $$target (revision A2)"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/rcp_a2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/a2 || status=1; \
+	for target in $(B2_TARGETS); do \
+	  $(MAKE) --no-print-directory $(B2_CHECKS) $$target || { echo "FAIL: make $$target (revision B2)"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/rcp_b2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/b2 || status=1; \
+	[ $$status = 0 ] && echo "make signoff: every check of A2 and B2 passed" || echo "FAIL: make signoff (lines above)"; \
+	exit $$status
+
+# Release 1.1: the same for revisions A1 and B1, whose clock report misses
+# the slew limit at the tracker's gated root (signoff/pending)
 A1_CHECKS = CLOCK_DB=build/rcp_a1/final.odb SCAN_NETLIST=build/rcp_a1/final.v RESET_X_NETLIST=build/rcp_a1/final.v
 B1_CHECKS = CLOCK_DB=build/rcp_b1/final.odb SCAN_NETLIST=build/rcp_b1/final.v RESET_X_NETLIST=build/rcp_b1/final.v
 
-signoff: gds eco eco-a1 eco-b1
+signoff-1.1: gds eco eco-a1 eco-b1
 	status=0; \
-	for target in eco-check-a1 check-final-a1 clock-report scan-sim reset-x check-views-a1; do \
+	for target in eco-check-a1 check-final-a1 clock-report scan-sim reset-x equivalence-a1 check-views-a1; do \
 	  $(MAKE) --no-print-directory $(A1_CHECKS) $$target || { echo "FAIL: make $$target (revision A1)"; status=1; }; \
 	done; \
 	$(SIGNOFF) run signoff/rcp_a1.toml -j 8 --out build/signoff/a1 || status=1; \
-	for target in eco-check-b1 check-final-b1 clock-report scan-sim reset-x check-views-b1; do \
+	for target in eco-check-b1 check-final-b1 clock-report scan-sim reset-x equivalence-b1 check-views-b1; do \
 	  $(MAKE) --no-print-directory $(B1_CHECKS) $$target || { echo "FAIL: make $$target (revision B1)"; status=1; }; \
 	done; \
 	$(SIGNOFF) run signoff/rcp_b1.toml -j 8 --out build/signoff/b1 || status=1; \

@@ -112,14 +112,15 @@ $(eval $(call views_rules,b,B,$(VIEWS_B_DB),8.0))
 # Targets
 # ----------------------------------------------------------------------------
 
-# Release 1.1 hands off revisions A1 and B1 (eco/rev1.mk); the views of
-# release 1.0's A and B stay buildable by targets of their own
+# Release 1.2 hands off revisions A2 and B2 (eco/rev2.mk); the views of
+# release 1.1's A1 and B1 (eco/rev1.mk) and release 1.0's A and B stay
+# buildable by targets of their own
 .PHONY: views views-a views-b check-views check-views-a check-views-b check-views-bad
 
-views: views-a1 views-b1
+views: views-a2 views-b2
 views-a: $(VIEWS_FILES_a)
 views-b: $(VIEWS_FILES_b)
-check-views: check-views-a1 check-views-b1
+check-views: check-views-a2 check-views-b2
 
 # ----------------------------------------------------------------------------
 # The checks on bad input
