@@ -75,7 +75,11 @@ place-slack: $(OUT)/placed.def
 
 RESET_X_NETLIST ?= $(OUT)/final.v
 
-reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv
+# The cell models of both netlist simulations are built once, ahead of
+# either, so that parallel jobs do not write them together
+scan-sim: $(SCAN_CELL_MODELS)
+
+reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv $(SCAN_CELL_MODELS)
 	$(call RESET_X_SIM_RUN,$(RESET_X_NETLIST),$(SIM_DIR)/reset_x.log)
 
 # ----------------------------------------------------------------------------

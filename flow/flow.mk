@@ -100,6 +100,8 @@ $(OUT)/scanned.def: $(STAMPS)/scan.hash
 	  $(PNR_SCRIPT) flow/scan_stitch.tcl > $(OUT)/scan.log 2>&1 || { tail -20 $(OUT)/scan.log; exit 1; }
 	grep 'FLW-054' $(OUT)/scan.log
 
+$(OUT)/scan_chains.txt $(OUT)/scanned.odb: $(OUT)/scanned.def
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair on the built tree, at both corners
 # ----------------------------------------------------------------------------
