@@ -101,7 +101,7 @@ $(B_OUT)/final.v: $(B_OUT)/final.def eco/write_netlist.tcl
 $(B_OUT)/final.gds: $(B_OUT)/final.def flow/gds_pins.py
 	@mkdir -p $(B_RESULTS) $(B_LOGS)
 	cp $(B_OUT)/final.def $(B_RESULTS)/6_final.def
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v FLOW_VARIANT=$(B_VARIANT) do-gds
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v FLOW_VARIANT=$(B_VARIANT) do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(B_RESULTS)/6_final.gds $@ $$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(B_OUT)/final.def)
 
 eco: $(B_OUT)/final.def $(B_OUT)/final.v $(B_OUT)/final.gds

@@ -103,7 +103,7 @@ $(2)/final.v: $(2)/final.def eco/write_netlist.tcl
 $(2)/final.gds: $(2)/final.def flow/gds_pins.py
 	@mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/rcp/$(1) $(FLOW_WORK)/logs/ihp-sg13g2/rcp/$(1)
 	cp $(2)/final.def $(FLOW_WORK)/results/ihp-sg13g2/rcp/$(1)/6_final.def
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v FLOW_VARIANT=$(1) do-gds
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v FLOW_VARIANT=$(1) do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_WORK)/results/ihp-sg13g2/rcp/$(1)/6_final.gds $$@ \
 	  $$$$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(2)/final.def)
 

@@ -68,7 +68,7 @@ ORFS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rcp/base
 floorplan: $(OUT)/floorplan.def
 
 $(OUT)/floorplan.def: $(STAMPS)/floorplan.hash
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-yosys do-1_synth do-floorplan
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-yosys do-1_synth do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
 	DB_IN=$(OUT)/floorplan.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
@@ -80,7 +80,7 @@ $(OUT)/floorplan.def: $(STAMPS)/floorplan.hash
 place: $(OUT)/placed.def
 
 $(OUT)/placed.def: $(STAMPS)/place.hash
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-place
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(OUT)/placed.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(OUT)/placed.sdc
 	DB_IN=$(OUT)/placed.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
@@ -113,7 +113,7 @@ $(OUT)/cts.def: $(STAMPS)/cts.hash
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(OUT)/scanned.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(OUT)/placed.sdc $(ORFS_RESULTS)/3_place.sdc
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-cts
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(OUT)/cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(OUT)/cts.sdc
 	DB_IN=$(OUT)/cts.odb DEF_OUT=$@ $(PNR_SCRIPT) flow/write_def.tcl
@@ -136,7 +136,7 @@ GLOBAL_ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/rcp/base/5_1_grt.log
 global-route: $(OUT)/global_route_check.txt
 
 $(OUT)/global_route.log: $(STAMPS)/global_route.hash
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_1_grt
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/global_routed.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(OUT)/global_routed.sdc
 	DB_IN=$(OUT)/global_routed.odb CORNER=slow PARASITICS=global REPORT_OUT=$(OUT)/global_route_timing_slow.rpt \
@@ -162,7 +162,7 @@ $(OUT)/routed.def: $(STAMPS)/route.hash $(OUT)/global_route_check.txt
 	python3 flow/check_route.py --detailed $(OUT)/global_route.log $(OUT)/global_route_timing_slow.rpt
 	cp $(OUT)/global_routed.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(OUT)/global_routed.sdc $(ORFS_RESULTS)/5_1_grt.sdc
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	FILL_CELLS="$(FILL_CELLS)" DB_IN=$(ORFS_RESULTS)/5_route.odb DB_OUT=$(OUT)/routed.odb \
 	  $(PNR_SCRIPT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
 	grep '^round' $(OUT)/eco.log
@@ -179,7 +179,7 @@ final: $(OUT)/final.def
 gds: $(OUT)/final.gds
 
 $(OUT)/final.def: $(STAMPS)/final.hash
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-finish
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-finish
 	cp $(ORFS_RESULTS)/6_final.odb $(OUT)/final.odb
 	cp $(ORFS_RESULTS)/6_final.def $@
 	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
@@ -190,7 +190,7 @@ $(OUT)/final.def: $(STAMPS)/final.hash
 	done
 
 $(OUT)/final.gds: $(OUT)/final.def
-	$(FLOW_CMD) SYNTH_NETLIST_FILES=$(OUT)/synth.v do-gds
+	$(FLOW_CMD) -j1 SYNTH_NETLIST_FILES=$(OUT)/synth.v do-gds
 	$(PYTHON_EXE) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $@ $$(grep -c "^ *- [a-z_]*\(\[[0-9]*\]\)\? + NET" $(OUT)/final.def)
 
 # ----------------------------------------------------------------------------
