@@ -90,26 +90,30 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv $(SCAN_CELL_MODELS)
 # B1 through the functional ECO and A2 and B2 through the clock-tree and
 # noise ECO, and runs the project's own checks of A2's and B2's final layouts
 # and every check of the sign-off command on each, with the release bars.
-# Each runs whatever the others find, and the target fails at the end if any
-# of them failed. One sign-off run at a time: two side by side ran out of
-# memory on a 47 GB machine.
+# A2's sign-off run goes on beside the project's own checks of A2 and B2, and
+# B2's follows it alone: two sign-off runs side by side ran out of memory on a
+# 47 GB machine. Each runs whatever the others find, and the target fails at
+# the end if any of them failed.
 A2_CHECKS = CLOCK_DB=build/rcp_a2/final.odb SCAN_NETLIST=build/rcp_a2/final.v RESET_X_NETLIST=build/rcp_a2/final.v
 B2_CHECKS = CLOCK_DB=build/rcp_b2/final.odb SCAN_NETLIST=build/rcp_b2/final.v RESET_X_NETLIST=build/rcp_b2/final.v
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 8
 A2_TARGETS = eco-check-a2 check-final-a2 clock-report glitch-check-a2 scan-sim reset-x equivalence-a2 \
              equivalence-a2-test equivalence-test-fails check-views-a2
 B2_TARGETS = eco-check-b2 check-final-b2 clock-report glitch-check-b2 scan-sim reset-x equivalence-b2 \
              equivalence-b2-test check-views-b2
 
 signoff: gds eco eco-a1 eco-b1 eco-a2 eco-b2
+	@mkdir -p build/signoff
 	status=0; \
+	$(SIGNOFF) run signoff/rcp_a2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/a2 \
+	  > build/signoff/a2.log 2>&1 & a2=$$!; \
 	for target in $(A2_TARGETS); do \
 	  $(MAKE) --no-print-directory $(A2_CHECKS) $$target || { echo "FAIL: make $$target (revision A2)"; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/rcp_a2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/a2 || status=1; \
 	for target in $(B2_TARGETS); do \
 	  $(MAKE) --no-print-directory $(B2_CHECKS) $$target || { echo "FAIL: make $$target (revision B2)"; status=1; }; \
 	done; \
+	wait $$a2 || status=1; cat build/signoff/a2.log; \
 	$(SIGNOFF) run signoff/rcp_b2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/b2 || status=1; \
 	[ $$status = 0 ] && echo "make signoff: every check of A2 and B2 passed" || echo "FAIL: make signoff (lines above)"; \
 	exit $$status
