@@ -32,6 +32,23 @@ rcp_a1,setup_slack_ns,0.128561
 rcp_a1,synth_cells,124247
 rcp_a1,timed_endpoints,55893
 rcp_a1,wire_length_um,1.19175e+07
+rcp_a2,bench_doppler_cycles,3081
+rcp_a2,bench_rest_cycles,4279
+rcp_a2,cell_area_um2,2.06562e+06
+rcp_a2,core_area_um2,6.84189e+06
+rcp_a2,die_area_um2,6.99981e+06
+rcp_a2,die_aspect,5
+rcp_a2,eco_cells_changed,10
+rcp_a2,excepted_endpoints,5715
+rcp_a2,exceptions,29
+rcp_a2,hold_slack_ns,0.068825
+rcp_a2,max_delays_ns,8
+rcp_a2,period_ns,8.333
+rcp_a2,power_mw,75.6079
+rcp_a2,setup_slack_ns,0.142168
+rcp_a2,synth_cells,124082
+rcp_a2,timed_endpoints,55893
+rcp_a2,wire_length_um,1.19183e+07
 rcp_b,bench_doppler_cycles,3081
 rcp_b,bench_rest_cycles,4279
 rcp_b,cell_area_um2,2.06752e+06
@@ -66,3 +83,20 @@ rcp_b1,setup_slack_ns,0.065252
 rcp_b1,synth_cells,124247
 rcp_b1,timed_endpoints,55893
 rcp_b1,wire_length_um,1.19205e+07
+rcp_b2,bench_doppler_cycles,3081
+rcp_b2,bench_rest_cycles,4279
+rcp_b2,cell_area_um2,2.06787e+06
+rcp_b2,core_area_um2,6.84189e+06
+rcp_b2,die_area_um2,6.99981e+06
+rcp_b2,die_aspect,5
+rcp_b2,eco_cells_changed,12
+rcp_b2,excepted_endpoints,5715
+rcp_b2,exceptions,29
+rcp_b2,hold_slack_ns,0.042745
+rcp_b2,max_delays_ns,8
+rcp_b2,period_ns,8
+rcp_b2,power_mw,77.6035
+rcp_b2,setup_slack_ns,0.07405
+rcp_b2,synth_cells,124082
+rcp_b2,timed_endpoints,55893
+rcp_b2,wire_length_um,1.19213e+07
