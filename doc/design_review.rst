@@ -324,3 +324,56 @@ failed there (make rev1-tests-frozen, record rev1-eco, section 1).
      - test=reset_core: rst_core_n asserted at 10 phases of one clk_rx
        period while a beat is offered in every cycle; no beat may be taken
        while it is low, and the next frame is checked against the model
+
+4 Findings after release 1.1
+============================
+
+Release 1.1 listed three weak points of its own (record rev1-eco, section
+7, and the clock_slew row of the open items). They are closed by the
+clock-tree and noise ECO of release 1.2, giving revisions A2 and B2 (the
+specification, section 14; record rev2-eco).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Weak point
+     - Severity
+     - Fix
+     - Checked by
+   * - W1
+     - The clock report's slew at the inputs of the tracker's gated tree was
+       0.164 ns against 0.15 ns at the slow corner in A, B, A1 and B1: the
+       root buffer behind the single-size clock gate drove 0.26 pF at
+       0.127 ns of its own slew.
+     - low
+     - A second root buffer beside the first takes the three inverters to
+       the east from the root net; the first keeps the two to the west.
+     - make clock-report on A2 and B2: every limit met at both corners, in
+       func and in shift (worst slew 0.143 ns slow, 0.099 ns fast on A2)
+   * - W2
+     - Coupling noise on asynchronous reset nets was checked by nothing.
+       Since F3, rst_core_n clears the receiver's reset synchronizer
+       asynchronously, so a glitch there resets the receiver half in the
+       middle of a frame. The new glitch check found 11 reset nets of A1
+       and 12 of B1 over 0.30 of the supply (worst 0.482): in A1 ten of
+       them stem from A's own reset trees and one from F3's new path, in B1
+       all twelve from B's.
+     - medium
+     - Each net over the bound gets a stronger holding driver, and those
+       whose wire resistance alone keeps them over it (three in A2, two in
+       B2) also a rule of three times the spacing; a second stage mends the
+       nets that the first one's new routes put over the bound.
+     - make glitch-check-a2 and glitch-check-b2 (worst 0.292 and 0.291);
+       make glitch-check-fails on a copy with twenty times the coupling
+       on rst_core_n
+   * - W3
+     - The equivalence checks held test_mode at 0 and the scan shift
+       simulation keeps the resets high, so F3's change to the test bypass
+       of the receiver's reset synchronizer was checked by nothing.
+     - low
+     - The final netlists are also proved equal to the patched RTL with
+       test_mode at 1 and scan_en at 0.
+     - make equivalence-a2-test and equivalence-b2-test; make
+       equivalence-test-fails on a copy whose bypass takes rst_rx_n alone

@@ -503,3 +503,55 @@ power at the workload, B1   \-                77.60 mW (b1-rec)
 ``build/views/b1``, with the same files as section 10. ``make views-a`` and
 ``make views-b`` still write A's and B's.
 
+
+12 Revisions A2 and B2
+======================
+
+Revisions A2 and B2 are revisions A1 and B1 with a clock-tree and noise ECO
+on their routed layouts (the specification, section 14; record rev2-eco).
+The RTL, the pins, the outline, the power grid and the SRAMs are those of A1
+and B1, and so is the behaviour at the pins that the chip and its host
+software see: section 11 holds for A2 and B2 as it stands. Inside the
+block, the tracker's gated clock tree has a second root buffer, and some
+buffers of the reset trees are larger, a few with wider spacing. At most
+0.1% of the instances are added or moved, with no new flop.
+
+The timing views move a little. Against A1's views (make views-a1 and
+views-a2 at commit a10ed5d, compared arc by arc), A2's slow-corner model differs by at most
+0.010 ns in clock-to-output (rpt_data[34]), 0.007 ns in setup and hold at the
+inputs (rpt_ready), 0.024 ns in clk_core's clock tree path and 0.049 ns in
+clk_rx's minimum period; at the fast corner by at most 0.003, 0.002, 0.021
+and 0.010 ns. B2's slow-corner model differs from B1's by at most 0.004 ns
+in clock-to-output, 0.0004 ns in setup and hold at the inputs and 0.026 ns
+in clk_core's clock tree path (0.001, 0.0001 and 0.021 ns at the fast
+corner). A chip that was timed with A1's or B1's views has to be timed again
+with A2's or B2's.
+
+The clock-tree figures of A1 and B1 (before) and of A2 and B2 (after) are
+below, from make clock-report on each final layout at commit a10ed5d (func;
+shift gives the same figures).
+
+=======================================  ============  ============  ============  ============
+Figure (limit)                           A1            A2            B1            B2
+=======================================  ============  ============  ============  ============
+clk_core insertion, slow (3.0 ns)        2.337-2.647   2.337-2.700   2.336-2.646   2.336-2.709
+clk_core insertion, fast                 0.980-1.160   0.980-1.193   0.979-1.160   0.979-1.201
+clk_core registers from mean, slow       0.160         0.197         0.161         0.205
+(0.30 ns)
+clk_rx registers from mean, slow         0.147         0.147         0.147         0.147
+clk_ring registers from mean, slow       0.038         0.038         0.034         0.034
+SRAM clock lead, slow (0.25-0.75 ns)     0.382-0.723   0.382-0.723   0.382-0.723   0.382-0.722
+clock slew, slow (0.15 ns)               0.164         0.143         0.164         0.143
+clock slew, fast (0.15 ns)               0.105         0.099         0.105         0.109
+=======================================  ============  ============  ============  ============
+
+The tracker's registers behind the east side of its gated tree are clocked
+up to 0.05 ns later than in A1 and B1. Timing stays met: the worst setup
+slack rises to +0.142 ns in A2 and +0.074 ns in B2, and the worst hold at the
+fast corner, on scan paths into those registers, falls to +0.069 ns in A2 and
++0.043 ns in B2 (sign-off runs a2-rec and b2-rec; record rev2-eco, section
+4).
+
+``make views`` writes A2's and B2's views into ``build/views/a2`` and
+``build/views/b2``, with the same files as section 10. ``make views-a1`` and
+``make views-b1`` still write A1's and B1's.

@@ -523,3 +523,116 @@ Static IR drop of A1 and B1 is measured with the block fed where the chip's
 TopMetal2 straps would cross its TopMetal1 straps, under the assumption that
 the chip runs horizontal TopMetal2 straps of each net on a 200 um pitch, VDD
 and VSS alternating (integration notes, section 3.3).
+
+14 Release 1.2: clock-tree and noise ECO
+========================================
+
+Release 1.2 is a late ECO on the routed databases of release 1.1. Revision
+A2 is revision A1 with it, at clk_core 8.333 ns, and revision B2 is revision
+B1 with it, at 8.0 ns. The RTL does not change: A2's and B2's final netlists
+must stay equivalent to release 1.1's patched RTL. The ECO is a scripted
+stage in eco/ (``eco/rev2_layout.tcl``), run twice on each start.
+
+14.1 Clock tree
+---------------
+
+The root buffer of the tracker's gated clock (behind the clock gate
+u_cg_trk.u_cg) drives two inverters to the west and three to the east. Its
+load is split: a second root buffer beside the first takes the east side
+from the root net, and the first keeps the west side. The new buffer is a
+tree cell; every other tree cell keeps its place and its sinks, and the
+changed tree nets are routed with the tree's own rule. The clock report
+then has to meet its limits at the slow and the fast corner, in func and in
+shift: 0.15 ns of slew at every tree pin, at most 3.0 ns of insertion,
+registers within 0.30 ns of their clock's mean, and each SRAM's clock 0.25 to
+0.75 ns ahead of the registers round it at the slow corner.
+
+14.2 Noise on asynchronous resets and clocks
+--------------------------------------------
+
+A switching neighbour can put a glitch on a net that should stand still. On
+an asynchronous reset net that glitch can clear registers in the middle of a
+frame, and on a clock net it can clock them. The project's glitch check
+(``flow/glitch_check.py``, with its net tables from ``flow/glitch_nets.tcl``)
+bounds the glitch on the following victim nets:
+
+- every net that reaches an asynchronous set or clear pin through
+  combinational cells, back to a register (the reset synchronizers' outputs),
+  a port (rst_core_n, rst_rx_n, rst_ring_n and test_mode) or a tie cell; this
+  covers the port buffers, the reset trees and their repeaters, and the test
+  bypass muxes;
+- every net of the three clock trees, from each clock port through its
+  buffers, inverters and clock gates.
+
+Nets driven by tie cells are listed and not judged: tie cells have no
+timing tables from which a holding strength could be read.
+
+The coupling capacitances are taken from the project's extraction of the
+final layout at the fast corner (the kit's rules, scaled as sign-off scales
+the fast corner), where slews are shortest. For each victim net the peak
+noise, as a share of the supply, is bounded twice and the smaller bound is
+taken:
+
+- the resistive bound: each aggressor k ramps the full supply in its slew
+  over 0.8 (the slew is read from 10% to 90%), and the current that it
+  injects through its coupling capacitance Cc_k flows through the victim's
+  holding driver (R_drv) and the victim's wire from the driver to the
+  coupling node (R_k): V / VDD <= sum over k of (R_drv + R_k) x Cc_k x 0.8 /
+  slew_k. R_drv is the slope of the driver's delay table over its load at
+  the smallest input slew, divided by ln 2, the larger of rise and fall; an
+  input port is held by the driving cell of the constraints (buf_4). The
+  aggressor's slew is its driver's at the fast corner in func; an aggressor
+  whose driver is untimed in func takes the smallest slew timed for a cell
+  of its kind.
+- the charge-sharing bound: V / VDD <= sum of Cc_k / (sum of Cc_k + the
+  victim's ground capacitance). Pin capacitances are left out, which makes
+  the bound larger.
+
+The bound is 0.30 of the supply at every victim net. The kit's libraries
+carry no noise-immunity data, so the bound is taken from the static noise
+margin of the receiving CMOS inputs (register reset and clock pins, buffer
+and inverter inputs), whose switching threshold lies near half the supply;
+0.30 keeps about 0.2 of the supply between the glitch and that threshold.
+This margin was not characterised for the kit. The check is conservative in
+two ways that are known: the holding resistance is read from switching
+delays, which are slower than a driver that only holds its level, and every
+aggressor is taken to switch at once in the same direction. It is
+optimistic in one that is known too: the kit's extraction rules give a
+coupling capacitance only for neighbours at the minimum spacing (0.21 um on
+Metal3, for example) and count wider neighbours as ground, so the check
+reads no noise from neighbours one track or more away, and none at all on
+the nets that take the wide-spacing rule. Their real coupling at three
+times the spacing is smaller than at the minimum, but not zero.
+
+A net over the bound is mended at its cause: its driver is resized to a
+stronger drive of the same kind (``eco/noise_fix.py`` takes the smallest size
+whose resistive bound falls under 0.85 of the bound), and where even the
+largest drive would not bring it there, the net is also routed anew with a
+rule of three times the layers' spacing. The ECO's first stage mends the
+nets over the bound in the start; its second stage mends those that the
+first stage's new routes put over it.
+
+14.3 Targets
+------------
+
+==========================================  =====================================
+Target                                      A2 and B2
+==========================================  =====================================
+Cells added plus cells moved, fill apart    at most 0.1% of the start's instances
+                                            (151 of A1's 151,401 and of B1's
+                                            151,400)
+Flops added                                 none
+Frozen against the start (A1, B1)           ports, pins, pin order, outline,
+                                            logic, placement and the clock tree;
+                                            the new tree buffer, the three
+                                            inverters that it drives and the
+                                            moved cells listed as exceptions
+B2 against revision A's final layout        at most 2% added or moved, no new
+                                            flop, SRAMs and power grid unchanged
+Equivalence                                 final netlist equal to the patched
+                                            RTL, with test_mode at 0 and at 1
+Clock report                                every limit of section 14.1, both
+                                            corners, func and shift
+Glitch check                                every judged net within 0.30 of the
+                                            supply
+==========================================  =====================================

@@ -46,6 +46,10 @@ a1-rec      GDS (ECO)    A1, eco a37a0a8 on      +0.129    0.000     +0.117    0
                          final-17
 b1-rec      GDS (ECO)    B1, eco a37a0a8 on      +0.065    0.000     +0.117    0         0      2.068
                          full-b3
+a2-rec      GDS (ECO)    A2, eco a10ed5d on      +0.142    0.000     +0.069    0         0      2.066
+                         A1
+b2-rec      GDS (ECO)    B2, eco a10ed5d on      +0.074    0.000     +0.043    0         0      2.068
+                         B1
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
@@ -62,7 +66,8 @@ runs full-b2, b-power and full-b3 in record final-17, with the run of the
 kit's extra DRC rules, drc-extra-17j (0 markers). Revisions A1 and B1 of
 release 1.1 are in record rev1-eco; their rows are taken from the sign-off
 runs a1-rec and b1-rec, which recorded their figures, at revision A's and
-B's periods.
+B's periods. Revisions A2 and B2 of release 1.2 are in record rev2-eco, with
+their rows from the sign-off runs a2-rec and b2-rec.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
