@@ -202,7 +202,34 @@ scan_out[0] only. A copy of A2's netlist whose bypass takes rst_rx_n alone,
 as before F3, is equal with test_mode at 0 and differs with test_mode at 1
 (make equivalence-test-fails: NOT-EQUIVALENT at rx_ready, 134 s).
 
-6 Unchecked and weak points
+6 Sign-off runs
+===============
+
+``signoff run signoff/rcp_b2.toml -j 8 --record`` on B2's final layout
+(final.def sha256 b1d60186..., final.gds ac35db80..., built from commit
+07f6b37) ended in SIGNOFF PASS after 72 minutes, beside a CI run: 30 checks passed and 4 were not
+applicable (rebuilt, levels, faults, and record, which wrote its 17 figures
+to runs/signoff.csv). Excerpt of its log (run b2-rec)::
+
+    PASS  lock, design, size, bench, placement, structure, antenna, grid,
+          crossings, coverage, equiv, macros, frozen, power, drc, lvs,
+          electrical, parasitics, slack, corners, rtl, ir, constrained,
+          clocks, sdc, exceptions, routing, gatesim, mutants, goals
+    PASS  frozen       8 of 8 items passed
+            note: placement: frozen.except allows 10 changes
+            note: clock_tree: frozen.except allows 4 changes
+    figures: power_mw=77.604 period_ns=8 setup_slack_ns=0.07405
+             hold_slack_ns=0.042745 cell_area_um2=2.0679e+06
+             eco_cells_changed=12
+    SIGNOFF PASS rcp_b2: 30 passed; not applicable: rebuilt, levels,
+                 faults, record
+
+The record run of A2 (a2-rec, commit a10ed5d) passed every check but frozen,
+whose exception list lacked the three inverters that the east side's new
+buffer now drives; with them listed, ``--only frozen`` (a2-frozen) passed 8
+of 8. Its figures are those in the tables above.
+
+7 Unchecked and weak points
 ===========================
 
 - The glitch check reads coupling only where the kit's extraction rules
