@@ -165,13 +165,13 @@ cells on a setup path that the two-corner session of the repair read at
 
 Slack before and after is below in ns, from sign-off's runs of A1 and B1
 (a1-rel, b1-rel) and of A2 and B2 (a2-rec, b2-rec), worst of each mode and
-corner.
+corner; make signoff's release run of A2 (a2-rel) gave the same figures.
 
 =====================  ==========  ==========  ==========  ==========
 Figure                 A1          A2          B1          B2
 =====================  ==========  ==========  ==========  ==========
 Setup, slow, func      +0.129      +0.142      +0.065      +0.074
-Setup, slow, shift     +0.641      +0.641      +0.630      +1.706
+Setup, slow, shift     +0.641      +0.641      +0.630      +0.630
 Setup, fast, func      +3.183      +3.177      +2.856      +2.851
 Hold, slow, func       +0.353      +0.324      +0.351      +0.315
 Hold, fast, func       +0.117      +0.069      +0.117      +0.043
@@ -186,8 +186,10 @@ A2, eco/corner_timing.tcl). B2's worst hold path, +0.043 ns at the fast
 corner in b2-rec, is of the same kind: u_ring.u_regfile.cal[64] into the
 scan input of u_trk.track_misses[44]. B2's worst setup path in func, +0.074
 ns at the slow corner in b2-rec, stays inside the tracker
-(u_trk.update_index[0] to u_trk.track_angle[113]); in shift it is rst_core_n
-to the enable of the beamformer's clock gate u_cg_bf.u_cg (+1.706 ns).
+(u_trk.update_index[0] to u_trk.track_angle[113]). The shift rows are
+sign-off's recorded figures, which take recovery checks in: the worst in shift
+at the slow corner is the recovery of u_cube.u_xbar_read.odd_select[4] from
+rst_core_n in A2 and B2 (+0.641 ns and +0.630 ns, the figures of A1 and B1).
 
 5 Test mode of the changed reset
 ================================
@@ -228,6 +230,27 @@ The record run of A2 (a2-rec, commit a10ed5d) passed every check but frozen,
 whose exception list lacked the three inverters that the east side's new
 buffer now drives; with them listed, ``--only frozen`` (a2-frozen) passed 8
 of 8. Its figures are those in the tables above.
+
+``make -j 2 signoff`` on a clean checkout of commit 2231011 with an empty
+build folder and an empty home ended without failure in 9,415 s (157
+minutes). It rebuilt A, B, A1, B1, A2 and B2 in 17 minutes, with final.def
+digests 875f5a3e..., d0a6840e..., a4ddd38d..., dcf2ffcb..., 77c06da3... and
+b1d60186..., then passed every project check of A2 and B2 (budgets, final
+gate, clock report, glitch check, scan shift and reset-from-X simulations,
+equivalence with test_mode at 0 and at 1, the miswired bypass's expected
+NOT-EQUIVALENT, and the timing-model check of the views at three corners),
+and ran sign-off with the release bars on A2 (a2-rel, beside those checks)
+and on B2 (b2-rel, after it). Excerpt of its log::
+
+    PASS glitch check a2: every judged net within 0.30 of the supply (worst 0.292 on net37125)
+    PASS slow func clock slew at most 0.143 ns over 17962 tree pins, at clkbuf_10_10_0_clk_core/A (at most 0.15)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rcp_a2: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rcp_b2: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff: every check of A2 and B2 passed
+
+a2-rel and b2-rel gave the same figures as a2-rec and b2-rec.
 
 7 Unchecked and weak points
 ===========================

@@ -67,7 +67,10 @@ kit's extra DRC rules, drc-extra-17j (0 markers). Revisions A1 and B1 of
 release 1.1 are in record rev1-eco; their rows are taken from the sign-off
 runs a1-rec and b1-rec, which recorded their figures, at revision A's and
 B's periods. Revisions A2 and B2 of release 1.2 are in record rev2-eco, with
-their rows from the sign-off runs a2-rec and b2-rec.
+their rows from the sign-off runs a2-rec and b2-rec. make signoff, run on a
+clean checkout of commit 2231011 with an empty build folder, rebuilt both
+and signed them off with the release bars (runs a2-rel and b2-rel, SIGNOFF
+PASS, the same figures).
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
