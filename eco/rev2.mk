@@ -94,6 +94,14 @@ $(2)/final.def: $(STAMPS)/rev2_$(1)_2.hash
 	grep -E '^(rev|round)' $(2)/layout.log
 
 $(2)/final.odb: $(2)/final.def
+endef
+
+# ----------------------------------------------------------------------------
+# Views, timing and checks of an ECO revision's final layout
+# ----------------------------------------------------------------------------
+
+# REVISION_RULES ARGS: revision, output, period
+define revision_rules
 
 $(2)/final.v: $(2)/final.def eco/write_netlist.tcl
 	DB_IN=$(2)/final.odb VERILOG_OUT=$$@ FILL_CELLS="$(FILL_CELLS)" $(PIN) $(PNR_SCRIPT) eco/write_netlist.tcl
@@ -113,7 +121,7 @@ $(2)/timing.txt: $(2)/parasitics_slow.spef eco/corner_timing.tcl
 	set -e; for corner in slow fast; do for mode in func shift; do \
 	  CORNER=$$$$corner DB_IN=$(2)/final.odb SPEF=$(2)/parasitics_$$$$corner.spef \
 	    MODE_SDC=constraints/rcp_$$$$mode.sdc REPORT_OUT=$(2)/timing_$$$${mode}_$$$$corner.txt \
-	    ENDPOINTS_OUT=$(2)/timing_$$$${mode}_$$$$corner.tsv CORE_PERIOD_NS=$(4) \
+	    ENDPOINTS_OUT=$(2)/timing_$$$${mode}_$$$$corner.tsv CORE_PERIOD_NS=$(3) \
 	    $(PIN) $(PNR_SCRIPT) eco/corner_timing.tcl > $(2)/timing_$$$${mode}_$$$$corner.log 2>&1; \
 	done; done
 	for corner in slow fast; do for mode in func shift; do cat $(2)/timing_$$$${mode}_$$$$corner.txt; done; done > $$@
@@ -121,12 +129,12 @@ $(2)/timing.txt: $(2)/parasitics_slow.spef eco/corner_timing.tcl
 
 $(2)/final_timing_slow.rpt $(2)/final_timing_fast.rpt: $(2)/final.def flow/report_stage.tcl
 	for corner in slow fast; do \
-	  DB_IN=$(2)/final.odb CORNER=$$$$corner PARASITICS=extracted CORE_PERIOD_NS=$(4) \
+	  DB_IN=$(2)/final.odb CORNER=$$$$corner PARASITICS=extracted CORE_PERIOD_NS=$(3) \
 	    REPORT_OUT=$(2)/final_timing_$$$$corner.rpt $(PNR_SCRIPT) flow/report_stage.tcl > /dev/null || exit 1; \
 	done
 
 check-final-$(1): $(2)/final_timing_slow.rpt $(2)/final_timing_fast.rpt
-	DB_IN=$(2)/final.odb DRC_OUT=$(2)/final_drc.rpt CORE_PERIOD_NS=$(4) $(PNR_SCRIPT) flow/check_final.tcl \
+	DB_IN=$(2)/final.odb DRC_OUT=$(2)/final_drc.rpt CORE_PERIOD_NS=$(3) $(PNR_SCRIPT) flow/check_final.tcl \
 	  > $(2)/final_check.log 2>&1; \
 	  status=$$$$?; \
 	  python3 flow/check_final.py $(2)/final_check.log \
@@ -149,6 +157,8 @@ $(eval $(call glitch_rules,a1,$(A1_OUT)))
 $(eval $(call glitch_rules,b1,$(B1_OUT)))
 $(eval $(call rev2_layout_rules,a2,$(A2_OUT),$(A1_OUT),8.333))
 $(eval $(call rev2_layout_rules,b2,$(B2_OUT),$(B1_OUT),$(B_PERIOD)))
+$(eval $(call revision_rules,a2,$(A2_OUT),8.333))
+$(eval $(call revision_rules,b2,$(B2_OUT),$(B_PERIOD)))
 $(eval $(call glitch_rules,a2,$(A2_OUT)))
 $(eval $(call glitch_rules,b2,$(B2_OUT)))
 
