@@ -151,6 +151,26 @@ equivalence-$(1)-test: $(2)/final.v $(REV1)/synth.v
 	$$(call EQUIV_TEST_CMD,$(REV1)/design.json,$(2)/test,$(2)/final.v)
 
 timing-$(1): $(2)/timing.txt
+
+# Ends near the limits: setup under 0.25 ns at the slow corner and hold under
+# 0.08 ns at the fast corner, in func and shift, with the counts
+$(2)/endpoints.txt: $(2)/parasitics_slow.spef eco/corner_timing.tcl
+	set -e; for corner in slow fast; do for mode in func shift; do \
+	  limit=$$$$( [ $$$$corner = slow ] && echo 0.25 || echo 0.08 ); \
+	  CORNER=$$$$corner DB_IN=$(2)/final.odb SPEF=$(2)/parasitics_$$$$corner.spef SLACK_LIMIT=$$$$limit \
+	    MODE_SDC=constraints/rcp_$$$$mode.sdc REPORT_OUT=$(2)/near_$$$${mode}_$$$$corner.txt \
+	    ENDPOINTS_OUT=$(2)/near_$$$${mode}_$$$$corner.tsv CORE_PERIOD_NS=$(3) \
+	    $(PIN) $(PNR_SCRIPT) eco/corner_timing.tcl > $(2)/near_$$$${mode}_$$$$corner.log 2>&1; \
+	done; done
+	{ for mode in func shift; do \
+	    echo "$(1) $$$$mode setup ends under 0.25 ns at the slow corner:" \
+	      $$$$(awk -F'\t' '$$$$1 == "max"' $(2)/near_$$$${mode}_slow.tsv | wc -l); \
+	    echo "$(1) $$$$mode hold ends under 0.08 ns at the fast corner:" \
+	      $$$$(awk -F'\t' '$$$$1 == "min"' $(2)/near_$$$${mode}_fast.tsv | wc -l); \
+	  done; } > $$@
+	cat $$@
+
+endpoints-$(1): $(2)/endpoints.txt
 endef
 
 $(eval $(call glitch_rules,a1,$(A1_OUT)))
