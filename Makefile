@@ -11,8 +11,9 @@ include tools/sim.mk
 -include eco/eco.mk
 -include eco/rev1.mk
 -include eco/rev2.mk
+-include eco/rev3.mk
 
-.PHONY: ci bench bench-a1 mutants coverage model-check engine-benches place-slack reset-x signoff signoff-1.1 signoff-1.0 \
+.PHONY: ci bench bench-a1 mutants coverage model-check engine-benches place-slack reset-x signoff signoff-1.2 signoff-1.1 signoff-1.0 \
         equivalence drc-extra
 
 # ----------------------------------------------------------------------------
@@ -22,8 +23,8 @@ include tools/sim.mk
 ci: bench bench-a1 rev1-tests-frozen coverage mutants model-check engine-benches place check-floorplan \
     place-slack early scan cts global-route route final check-final gds scan-sim reset-x equivalence \
     check-views-bad eco eco-check eco-check-fail equivalence-b \
-    eco-a1 eco-b1 equivalence-rev1 eco-check-a1 eco-check-b1 \
-    eco-a2 eco-b2 equivalence-a2 equivalence-b2 eco-check-a2 eco-check-b2 glitch-check-fails
+    eco-a1 eco-b1 equivalence-rev1 eco-check-a1 eco-check-b1 eco-a2 eco-b2 glitch-check-fails \
+    eco-a3 eco-b3 equivalence-a3 equivalence-b3 eco-check-a3 eco-check-b3 frozen-except-fails
 
 # ----------------------------------------------------------------------------
 # Function: sign-off's bench on the RTL, mutants, coverage
@@ -86,23 +87,48 @@ reset-x: $(RESET_X_NETLIST) tests/reset_x_tb.sv $(SCAN_CELL_MODELS)
 # Sign-off: every check
 # ----------------------------------------------------------------------------
 
-# Release 1.2: rebuilds revisions A and B from synthesis to GDS, then A1 and
-# B1 through the functional ECO and A2 and B2 through the clock-tree and
-# noise ECO, and runs the project's own checks of A2's and B2's final layouts
-# and every check of the sign-off command on each, with the release bars.
-# A2's sign-off run goes on beside the project's own checks of A2 and B2, and
-# B2's follows it alone: two sign-off runs side by side ran out of memory on a
-# 47 GB machine. Each runs whatever the others find, and the target fails at
-# the end if any of them failed.
+# Release 1.3: rebuilds revisions A and B from synthesis to GDS, then A1 and
+# B1 through the functional ECO, A2 and B2 through the clock-tree and noise
+# ECO and A3 and B3 through the power-recovery ECO, and runs the project's
+# own checks of A3's and B3's final layouts and every check of the sign-off
+# command on each, with the release bars. A3's sign-off run goes on beside
+# the project's own checks of A3 and B3, and B3's follows it alone: two
+# sign-off runs side by side ran out of memory on a 47 GB machine. Each runs
+# whatever the others find, and the target fails at the end if any of them
+# failed.
+A3_CHECKS = CLOCK_DB=build/rcp_a3/final.odb SCAN_NETLIST=build/rcp_a3/final.v RESET_X_NETLIST=build/rcp_a3/final.v
+B3_CHECKS = CLOCK_DB=build/rcp_b3/final.odb SCAN_NETLIST=build/rcp_b3/final.v RESET_X_NETLIST=build/rcp_b3/final.v
+SIGNOFF_JOBS ?= 8
+A3_TARGETS = eco-check-a3 check-final-a3 clock-report glitch-check-a3 scan-sim reset-x equivalence-a3 \
+             equivalence-a3-test equivalence-test-fails check-views-a3
+B3_TARGETS = eco-check-b3 check-final-b3 clock-report glitch-check-b3 scan-sim reset-x equivalence-b3 \
+             equivalence-b3-test check-views-b3
+
+signoff: gds eco eco-a1 eco-b1 eco-a2 eco-b2 eco-a3 eco-b3
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/rcp_a3.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/a3 \
+	  > build/signoff/a3.log 2>&1 & a3=$$!; \
+	for target in $(A3_TARGETS); do \
+	  $(MAKE) --no-print-directory $(A3_CHECKS) $$target || { echo "FAIL: make $$target (revision A3)"; status=1; }; \
+	done; \
+	for target in $(B3_TARGETS); do \
+	  $(MAKE) --no-print-directory $(B3_CHECKS) $$target || { echo "FAIL: make $$target (revision B3)"; status=1; }; \
+	done; \
+	wait $$a3 || status=1; cat build/signoff/a3.log; \
+	$(SIGNOFF) run signoff/rcp_b3.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/b3 || status=1; \
+	[ $$status = 0 ] && echo "make signoff: every check of A3 and B3 passed" || echo "FAIL: make signoff (lines above)"; \
+	exit $$status
+
+# Release 1.2: the same for revisions A2 and B2
 A2_CHECKS = CLOCK_DB=build/rcp_a2/final.odb SCAN_NETLIST=build/rcp_a2/final.v RESET_X_NETLIST=build/rcp_a2/final.v
 B2_CHECKS = CLOCK_DB=build/rcp_b2/final.odb SCAN_NETLIST=build/rcp_b2/final.v RESET_X_NETLIST=build/rcp_b2/final.v
-SIGNOFF_JOBS ?= 8
 A2_TARGETS = eco-check-a2 check-final-a2 clock-report glitch-check-a2 scan-sim reset-x equivalence-a2 \
              equivalence-a2-test equivalence-test-fails check-views-a2
 B2_TARGETS = eco-check-b2 check-final-b2 clock-report glitch-check-b2 scan-sim reset-x equivalence-b2 \
              equivalence-b2-test check-views-b2
 
-signoff: gds eco eco-a1 eco-b1 eco-a2 eco-b2
+signoff-1.2: gds eco eco-a1 eco-b1 eco-a2 eco-b2
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/rcp_a2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/a2 \
@@ -115,7 +141,7 @@ signoff: gds eco eco-a1 eco-b1 eco-a2 eco-b2
 	done; \
 	wait $$a2 || status=1; cat build/signoff/a2.log; \
 	$(SIGNOFF) run signoff/rcp_b2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/b2 || status=1; \
-	[ $$status = 0 ] && echo "make signoff: every check of A2 and B2 passed" || echo "FAIL: make signoff (lines above)"; \
+	[ $$status = 0 ] && echo "make signoff-1.2: every check of A2 and B2 passed" || echo "FAIL: make signoff-1.2 (lines above)"; \
 	exit $$status
 
 # Release 1.1: the same for revisions A1 and B1, whose clock report misses
