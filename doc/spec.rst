@@ -636,3 +636,111 @@ Clock report                                every limit of section 14.1, both
 Glitch check                                every judged net within 0.30 of the
                                             supply
 ==========================================  =====================================
+
+15 Release 1.3: power-recovery ECO
+==================================
+
+Release 1.3 lowers the workload power of the routed databases of release
+1.2 without giving timing margin away. Revision A3 is revision A2 with the
+ECO, at clk_core 8.333 ns, and revision B3 is revision B2 with it, at 8.0 ns.
+The RTL does not change, so A3's and B3's final netlists must stay equivalent
+to release 1.1's patched RTL with test_mode at 0 and at 1. The ECO is a
+scripted stage in two steps (``eco/rev3_layout.tcl`` and
+``eco/rev3_settle.tcl``).
+
+15.1 Power at the workload
+--------------------------
+
+Power is the sign-off power check's figure: the bench's workload run on the
+final netlist, with the activity of every pin, extracted parasitics and the
+typical corner. The goal is 5% below each start.
+
+========  ============  ===========
+Revision  Start         Goal
+========  ============  ===========
+A3        A2, 75.6 mW   at most 71.8 mW
+B3        B2, 77.6 mW   at most 73.7 mW
+========  ============  ===========
+
+Only cell sizes can change on a frozen layout. Of the start's power, 46% is
+taken by the registers' clock pins and 11% by the SRAMs, which no size
+change reaches. The buffers and inverters of the clock trees take 25%
+(leaf level 13%, root and trunk 9%, SRAM clock chains 2%), switching every
+cycle, and are the ECO's subject. Data-path buffers and gates take 17%, most
+of it in the wires of the repair buffers, and a size change there is worth at
+most 0.3 mW.
+
+15.2 Smaller clock-tree drivers
+-------------------------------
+
+Each buffer and inverter that drives a clock-tree net is a candidate, the
+SRAM clock chains included. A cell on a trunk net (the nets of the clock
+trunk rule) keeps its size, because its trunk would be routed anew and the
+router was seen to lead such trunks round long detours. A candidate never
+goes below the size at which its net stays under 0.85 of the glitch bound
+of section 14.2, read from the start's glitch check with the driver's
+resistance scaled to the smaller size (``eco/power_floors.py``).
+
+The first step takes every candidate one size down at once, times the layout
+on the start's parasitics, gives back the cells that break a guard, and
+repeats until no guard is broken; further steps go on until no candidate is
+left. A cell given back keeps its size. The second step reads the first
+step's extraction, gives back the cells whose new routes broke a guard, and
+mends the nets that went over the glitch bound, as in section 14.2.
+
+Each guard lies inside its limit by the margin that the new routes were
+seen to take:
+
+================================  ==========  ==========  ========================
+Guard                             Limit       Guard       Cell given back
+================================  ==========  ==========  ========================
+Slew at every clock-tree pin,     0.15 ns     0.135 ns    nearest smaller cell
+slow corner                                               above the pin
+Register from its clock's mean    0.30 ns     0.27 ns     nearest smaller cells
+                                                          above the latest
+                                                          registers
+SRAM lead over the registers      0.25 to     0.27 to     above the registers, or
+round it, slow corner             0.75 ns     0.73 ns     above the SRAM pin
+Setup slack of each end, both     see 15.3    0.25 ns     on the launch clock
+corners, func and shift                       band        path first
+Hold slack of each end, both      0.04 ns     0.08 ns     on the capture clock
+corners, func and shift                       band        path first
+================================  ==========  ==========  ========================
+
+An end whose slack lies above its band at the start must stay above it, and
+an end under its band must not lose slack. The setup band of 0.25 ns is
+chosen from the ends near the limit: at the start it holds 39 ends of A2 and
+231 of B2 at the slow corner, so the band keeps every other end at least
+0.10 ns above the worst slack, and the worst ends themselves lose nothing
+in the ECO's own timing. The new routes of the first step were seen to take
+up to 0.017 ns of setup and 0.023 ns of hold, which the second step takes
+back where it breaks a band.
+
+15.3 Targets
+------------
+
+==========================================  =====================================
+Target                                      A3 and B3
+==========================================  =====================================
+Workload power                              section 15.1
+Setup slack, slow corner                    at least +0.12 ns (A3) and +0.06 ns
+                                            (B3)
+Hold slack, slow and fast corners           at least +0.04 ns, func and shift
+Endpoints under 0.25 ns of setup slack      given before and after
+Cells added plus cells moved, fill apart    at most 0.1% of the start's instances
+Flops added                                 none
+Frozen against the start (A2, B2)           ports, pins, pin order, outline,
+                                            logic, placement and the clock tree;
+                                            each resized tree cell listed as an
+                                            exception (generated by
+                                            ``eco/frozen_except.py`` and checked
+                                            against the layouts)
+B3 against revision A's final layout        at most 2% added or moved, no new
+                                            flop, SRAMs and power grid unchanged
+Equivalence                                 final netlist equal to the patched
+                                            RTL, with test_mode at 0 and at 1
+Clock report                                every limit of section 14.1, both
+                                            corners, func and shift
+Glitch check                                every judged net within 0.30 of the
+                                            supply
+==========================================  =====================================

@@ -145,6 +145,15 @@ $(POWER_HOME)/$(1)/cells.tsv: $(3)/final.def $(2) flow/power_groups.tcl
 
 power-$(1): $(POWER_HOME)/$(1)/cells.tsv $(if $(4),$(POWER_HOME)/$(4)/cells.tsv)
 	python3 flow/power_breakdown.py $(POWER_HOME)/$(1) --label $(1) $(if $(4),--before $(POWER_HOME)/$(4))
+
+# Each group a size down at once, no limit kept: what a lever reaches at best
+$(POWER_HOME)/$(1)/levers.txt: $(POWER_HOME)/$(1)/cells.tsv flow/power_levers.tcl
+	POWER_RUN=build/signoff/power-$(1) $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/power_levers.tcl \
+	  > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	grep '^power lever' $$@.log > $$@
+
+power-levers-$(1): $(POWER_HOME)/$(1)/levers.txt
+	cat $$<
 endef
 
 $(eval $(call power_rules,a2,signoff/rcp_a2.toml,$(A2_OUT),))
@@ -152,4 +161,4 @@ $(eval $(call power_rules,b2,signoff/rcp_b2.toml,$(B2_OUT),))
 $(eval $(call power_rules,a3,signoff/rcp_a3.toml,$(A3_OUT),a2))
 $(eval $(call power_rules,b3,signoff/rcp_b3.toml,$(B3_OUT),b2))
 
-.PHONY: power-a2 power-b2 power-a3 power-b3
+.PHONY: power-a2 power-b2 power-a3 power-b3 power-levers-a2 power-levers-b2 power-levers-a3 power-levers-b3
