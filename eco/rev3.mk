@@ -162,3 +162,28 @@ $(eval $(call power_rules,a3,signoff/rcp_a3.toml,$(A3_OUT),a2))
 $(eval $(call power_rules,b3,signoff/rcp_b3.toml,$(B3_OUT),b2))
 
 .PHONY: power-a2 power-b2 power-a3 power-b3 power-levers-a2 power-levers-b2 power-levers-a3 power-levers-b3
+
+# ----------------------------------------------------------------------------
+# Timing views against the start's, arc by arc
+# ----------------------------------------------------------------------------
+
+# COMPARE_RULES ARGS: revision, revision before
+define compare_rules
+compare-views-$(1): $(VIEWS_FILES_$(1)) $(VIEWS_FILES_$(2)) flow/compare_views.py
+	status=0; for corner in $(VIEWS_CORNERS); do \
+	  python3 flow/compare_views.py $(VIEWS_HOME)/$(2)/rcp_$$$$corner.lib $(VIEWS_HOME)/$(1)/rcp_$$$$corner.lib \
+	    --label "$(2) to $(1) $$$$corner" || status=1; \
+	done; exit $$$$status
+endef
+
+$(eval $(call compare_rules,a3,a2))
+$(eval $(call compare_rules,b3,b2))
+
+# A model without one of its output arcs must fail
+compare-views-bad:
+	@mkdir -p $(BAD_DIR)
+	awk '/timing\(\) \{/ && !cut {cut = 1; skip = 1} skip {if (/^      \}/) skip = 0; next} {print}' \
+	  tests/cases/model_cut.lib > $(BAD_DIR)/one_arc_less.lib
+	$(call EXPECT_FAIL,one_arc_less,python3 flow/compare_views.py tests/cases/model_cut.lib $(BAD_DIR)/one_arc_less.lib --label bad,^FAIL compare views bad: arc .* in one model only)
+
+.PHONY: compare-views-a3 compare-views-b3 compare-views-bad
