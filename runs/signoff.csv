@@ -49,6 +49,23 @@ rcp_a2,setup_slack_ns,0.142168
 rcp_a2,synth_cells,124082
 rcp_a2,timed_endpoints,55893
 rcp_a2,wire_length_um,1.19183e+07
+rcp_a3,bench_doppler_cycles,3081
+rcp_a3,bench_rest_cycles,4279
+rcp_a3,cell_area_um2,2.06056e+06
+rcp_a3,core_area_um2,6.84189e+06
+rcp_a3,die_area_um2,6.99981e+06
+rcp_a3,die_aspect,5
+rcp_a3,eco_cells_changed,0
+rcp_a3,excepted_endpoints,5715
+rcp_a3,exceptions,29
+rcp_a3,hold_slack_ns,0.077972
+rcp_a3,max_delays_ns,8
+rcp_a3,period_ns,8.333
+rcp_a3,power_mw,73.8849
+rcp_a3,setup_slack_ns,0.138426
+rcp_a3,synth_cells,124082
+rcp_a3,timed_endpoints,55893
+rcp_a3,wire_length_um,1.19205e+07
 rcp_b,bench_doppler_cycles,3081
 rcp_b,bench_rest_cycles,4279
 rcp_b,cell_area_um2,2.06752e+06
