@@ -187,3 +187,21 @@ compare-views-bad:
 	$(call EXPECT_FAIL,one_arc_less,python3 flow/compare_views.py tests/cases/model_cut.lib $(BAD_DIR)/one_arc_less.lib --label bad,^FAIL compare views bad: arc .* in one model only)
 
 .PHONY: compare-views-a3 compare-views-b3 compare-views-bad
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on A3's and B3's final layouts
+# ----------------------------------------------------------------------------
+
+# As make drc-extra on revision A: drc alone, from a copy of the
+# configuration that differs only in decks.extra_rules
+define drc_extra_rules
+drc-extra-$(1): eco-$(1)
+	sed 's/^extra_rules = false$$$$/extra_rules = true/' signoff/rcp_$(1).toml > build/rcp_$(1)_extra.toml
+	grep -q '^extra_rules = true$$$$' build/rcp_$(1)_extra.toml
+	$(SIGNOFF) run build/rcp_$(1)_extra.toml -j 4 --only drc --out build/signoff/drc-extra-$(1)
+endef
+
+$(eval $(call drc_extra_rules,a3))
+$(eval $(call drc_extra_rules,b3))
+
+.PHONY: drc-extra-a3 drc-extra-b3
