@@ -117,3 +117,20 @@ rcp_b2,setup_slack_ns,0.07405
 rcp_b2,synth_cells,124082
 rcp_b2,timed_endpoints,55893
 rcp_b2,wire_length_um,1.19213e+07
+rcp_b3,bench_doppler_cycles,3081
+rcp_b3,bench_rest_cycles,4279
+rcp_b3,cell_area_um2,2.06325e+06
+rcp_b3,core_area_um2,6.84189e+06
+rcp_b3,die_area_um2,6.99981e+06
+rcp_b3,die_aspect,5
+rcp_b3,eco_cells_changed,0
+rcp_b3,excepted_endpoints,5715
+rcp_b3,exceptions,29
+rcp_b3,hold_slack_ns,0.051573
+rcp_b3,max_delays_ns,8
+rcp_b3,period_ns,8
+rcp_b3,power_mw,75.9333
+rcp_b3,setup_slack_ns,0.071399
+rcp_b3,synth_cells,124082
+rcp_b3,timed_endpoints,55893
+rcp_b3,wire_length_um,1.19231e+07
