@@ -377,3 +377,59 @@ specification, section 14; record rev2-eco).
        test_mode at 1 and scan_en at 0.
      - make equivalence-a2-test and equivalence-b2-test; make
        equivalence-test-fails on a copy whose bypass takes rst_rx_n alone
+
+5 Findings after release 1.2
+============================
+
+The power breakdown of A2 and B2 at the workload (record rev3-eco, section
+1) shows that the registers' clock pins take 46% of the block's power and
+the SRAMs 11%, and that no size change on the routed layouts reaches them.
+The power-recovery ECO of release 1.3 recovers 2.3% on A3 and 2.2% on B3
+(3.2% on A3 in an attempt that was not signed off), short of its 5% goal. The items below need the RTL and a new layout. They
+are open in this release and none was tried; each saving is an estimate from
+A2's activity (run a2-power), counting the clock-pin power of the registers
+whose output changes in under 1% of the clock cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Finding
+     - Severity
+     - Candidate fix
+     - Saving, estimate
+   * - P1
+     - 864 of u_det's 1,298 registers are idle over the workload, and
+       most of them have an enable, but u_det has no clock gate.
+     - medium
+     - A clock gate on the detector's enabled registers, with its enable
+       from the sequencer's phase.
+     - up to 4.3 mW
+   * - P2
+     - Every register of u_rpt (384), u_ring (283) and nearly every one of
+       u_fft_ctrl (254 of 270) is idle over the workload, and none of the
+       three units has a clock gate.
+     - medium
+     - A clock gate in each unit, opened while a report, a ring transfer
+       or an FFT pass runs.
+     - up to 4.4 mW together
+   * - P3
+     - u_dlist, u_seq and u_ingest hold 215 idle registers without a clock
+       gate.
+     - low
+     - Clock gates on their enabled registers.
+     - up to 1.0 mW
+   * - P4
+     - The 2,240 bank registers of u_cube are clocked in every cycle and
+       none is idle over the workload.
+     - low
+     - Gating the write and read pipelines by phase, where a bank is not
+       in use.
+     - not estimated
+   * - P5
+     - The 16 cube SRAMs take 7.6 mW at the workload; how many of their
+       accesses the processing needs was not examined.
+     - low
+     - Accesses only where the data is used.
+     - not estimated

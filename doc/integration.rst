@@ -555,3 +555,65 @@ fast corner, on scan paths into those registers, falls to +0.069 ns in A2 and
 ``make views`` writes A2's and B2's views into ``build/views/a2`` and
 ``build/views/b2``, with the same files as section 10. ``make views-a1`` and
 ``make views-b1`` still write A1's and B1's.
+
+13 Revisions A3 and B3
+======================
+
+Revisions A3 and B3 are revisions A2 and B2 with a power-recovery ECO on
+their routed layouts (the specification, section 15; record rev3-eco). The
+ECO gives clock-tree buffers and inverters smaller sizes in their places and
+changes nothing else: the RTL, the pins, the outline, the power grid, the
+SRAMs and every cell's place are those of A2 and B2, and so is the behaviour
+at the pins. Section 11 holds for A3 and B3 as it stands.
+
+13.1 Power and IR drop
+----------------------
+
+The workload's power at the typical corner is below by group, in mW, from
+sign-off's power runs of each final layout (a2-power, a3-try3, b2-rec,
+b3-try3, which read the layouts of the record runs a3-rec and b3-rec). The
+chip's power budget for the block can take 73.9 mW for A3 at 120 MHz and
+75.9 mW for B3 at 125 MHz.
+
+========================================  =======  =======  =======  =======
+Group                                     A2       A3       B2       B3
+========================================  =======  =======  =======  =======
+Clock tree buffers, gates and chains      18.246   16.747   18.917   17.466
+Register clock pins                       34.470   34.205   35.707   35.448
+Registers apart from their clock pins     1.906    1.947    1.853    1.893
+Logic of the units                        4.923    4.923    4.990    4.990
+SRAMs                                     7.994    7.994    7.970    7.970
+Buffers of the flow (repair, hold,        8.069    8.069    8.166    8.166
+ports)
+Total                                     75.608   73.885   77.604   75.933
+========================================  =======  =======  =======  =======
+
+Static IR drop with the chip's TopMetal2 straps as sources (section 11.1) is
+0.137% on VSS and 0.114% on VDD for A3 (a3-rec) and 0.143% on VSS and 0.119% on VDD for B3
+(b3-rec), against the limit of 3%.
+
+13.2 Timing views
+-----------------
+
+The smaller tree cells move the clock arrival inside the block, so the
+timing views move. Against A2's and B2's views (make compare-views-a3 and
+compare-views-b3, arc by arc, at commit d6f391f), the largest differences
+in ns are below.
+
+=====================================  =======  =======  =======  =======
+Arc                                    A3 slow  A3 fast  B3 slow  B3 fast
+=====================================  =======  =======  =======  =======
+Clock-to-output                        0.180    0.057    0.188    0.059
+Setup and hold at the inputs           0.184    0.062    0.191    0.063
+Clock tree path                        0.142    0.053    0.142    0.054
+Minimum period                         0.127    0.047    0.127    0.047
+=====================================  =======  =======  =======  =======
+
+The largest changes are on the ring and receiver ports (ring_out,
+ring_in against clk_ring, clk_rx's tree path), whose smaller trees are now
+up to 0.19 ns later at the slow corner. A chip that was timed with A2's or
+B2's views has to be timed again with A3's or B3's.
+
+``make views`` writes A3's and B3's views into ``build/views/a3`` and
+``build/views/b3``; ``make views-a2`` and ``make views-b2`` still write A2's
+and B2's.

@@ -662,13 +662,13 @@ A3        A2, 75.6 mW   at most 71.8 mW
 B3        B2, 77.6 mW   at most 73.7 mW
 ========  ============  ===========
 
-Only cell sizes can change on a frozen layout. Of the start's power, 46% is
-taken by the registers' clock pins and 11% by the SRAMs, which no size
-change reaches. The buffers and inverters of the clock trees take 25%
-(leaf level 13%, root and trunk 9%, SRAM clock chains 2%), switching every
-cycle, and are the ECO's subject. Data-path buffers and gates take 17%, most
-of it in the wires of the repair buffers, and a size change there is worth at
-most 0.3 mW.
+Only cell sizes can change on a frozen layout. Of A2's power, 46% is taken
+by the registers' clock pins and 11% by the SRAMs, which no size change
+reaches. The buffers and inverters of the clock trees take 25% (leaf level
+13%, root and trunk 9%, SRAM clock chains 2%), switching every cycle, and
+are the ECO's subject. Data-path buffers and gates take 17%, most of it in
+the wires of the repair buffers, and a size change there is worth at most
+0.3 mW (record rev3-eco, section 1, runs a2-power and b2-rec).
 
 15.2 Smaller clock-tree drivers
 -------------------------------

@@ -50,6 +50,10 @@ a2-rec      GDS (ECO)    A2, eco a10ed5d on      +0.142    0.000     +0.069    0
                          A1
 b2-rec      GDS (ECO)    B2, eco a10ed5d on      +0.074    0.000     +0.043    0         0      2.068
                          B1
+a3-rec      GDS (ECO)    A3, eco b959d14 on      +0.138    0.000     +0.078    0         0      2.061
+                         A2
+b3-rec      GDS (ECO)    B3, eco b959d14 on      +0.071    0.000     +0.052    0         0      2.063
+                         B2
 ==========  ===========  ======================  ========  ========  ========  ========  =====  =========
 
 From final-3 on, slack and hold on the final layout are taken on extracted
@@ -70,7 +74,11 @@ B's periods. Revisions A2 and B2 of release 1.2 are in record rev2-eco, with
 their rows from the sign-off runs a2-rec and b2-rec. make signoff, run on a
 clean checkout of commit 2231011 with an empty build folder, rebuilt both
 and signed them off with the release bars (runs a2-rel and b2-rel, SIGNOFF
-PASS, the same figures).
+PASS, the same figures). Revisions A3 and B3 of release 1.3 are in record
+rev3-eco, with their rows from the sign-off runs a3-rec and b3-rec (SIGNOFF
+OPEN, the power goal open). The runs of the kit's extra DRC rules on their
+layouts, drc-extra-a3 and drc-extra-b3, were stopped early by a memory
+guard and gave no result.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
