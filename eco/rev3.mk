@@ -205,3 +205,13 @@ $(eval $(call drc_extra_rules,a3))
 $(eval $(call drc_extra_rules,b3))
 
 .PHONY: drc-extra-a3 drc-extra-b3
+
+# ----------------------------------------------------------------------------
+# Picture of A3 with its resized tree cells
+# ----------------------------------------------------------------------------
+
+.PHONY: picture-a3
+picture-a3: doc/rcp_a3_power.png
+
+doc/rcp_a3_power.png: $(A3_OUT)/final.def signoff/rcp_a3_except.toml flow/picture.py
+	python3 flow/picture.py $(A3_OUT)/final.def $@ 1200 signoff/rcp_a3_except.toml

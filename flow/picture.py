@@ -3,7 +3,10 @@
 # picture.py : PNG of a placed DEF, cells coloured by unit
 # ----------------------------------------------------------------------------
 #
-# python3 flow/picture.py DEF PNG [WIDTH_PX]
+# python3 flow/picture.py DEF PNG [WIDTH_PX [NAMES]]
+#
+# NAMES, a list of instances or a configuration's frozen exceptions, draws
+# those cells bright over the others, which are dimmed
 import os
 import re
 import struct
@@ -26,6 +29,7 @@ COLOURS = {
 OTHER = (140, 140, 140)
 SRAM = (90, 90, 100)
 BACKGROUND = (16, 16, 24)
+MARKED = (255, 255, 255)
 
 
 def lef_sizes():
@@ -89,9 +93,19 @@ def write_png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
+def marked_names(path):
+    text = open(path).read()
+    if path.endswith(".toml"):
+        return set(re.findall(r'^\s*"([^"]+)",', text, re.M))
+    return set(text.split())
+
+
 def main():
     def_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+    marked = marked_names(sys.argv[4]) if len(sys.argv) > 4 else None
+    if marked is not None and not marked:
+        sys.exit(f"picture: no names in {sys.argv[4]}")
     sizes = lef_sizes()
     die, cells, pins = read_def(def_path)
     scale = width / (die[2] - die[0])
@@ -106,6 +120,7 @@ def main():
             pixels[at:at + 3] = bytes(colour)
 
     macros = []
+    marks = []
     for name, master, x, y, orient in cells:
         w, h = sizes.get(master, (0.0, 0.0))
         if orient in ("R90", "R270", "MXR90", "MYR90"):
@@ -118,6 +133,10 @@ def main():
         px = int((x + w / 2 - die[0]) * scale)
         py = int((y + h / 2 - die[1]) * scale)
         colour = unit_colour(name)
+        if marked is not None:
+            if name.replace("\\", "") in marked:
+                marks.append((px, py))
+            colour = tuple(c // 3 for c in colour)
         area[(px, py)] += w * h
         sums = colour_sum[(px, py)]
         for i in range(3):
@@ -128,6 +147,9 @@ def main():
     for (px, py), total in area.items():
         shade = min(1.0, 0.35 + total / pixel_area)
         put(px, py, tuple(int(c / total * shade) for c in colour_sum[(px, py)]))
+
+    for px, py in marks:
+        put(px, py, MARKED)
 
     for x, y, w, h in macros:
         x0, y0 = int((x - die[0]) * scale), int((y - die[1]) * scale)
