@@ -571,9 +571,9 @@ at the pins. Section 11 holds for A3 and B3 as it stands.
 
 The workload's power at the typical corner is below by group, in mW, from
 sign-off's power runs of each final layout (a2-power, a3-try3, b2-rec,
-b3-try3, which read the layouts of the record runs a3-rec and b3-rec). The
-chip's power budget for the block can take 73.9 mW for A3 at 120 MHz and
-75.9 mW for B3 at 125 MHz.
+b3-try3, which read the layouts of the record runs a3-rec and b3-rec). At
+this workload the chip's power budget can allot the block 73.9 mW with A3
+at 120 MHz and 75.9 mW with B3 at 125 MHz.
 
 ========================================  =======  =======  =======  =======
 Group                                     A2       A3       B2       B3
@@ -589,8 +589,8 @@ Total                                     75.608   73.885   77.604   75.933
 ========================================  =======  =======  =======  =======
 
 Static IR drop with the chip's TopMetal2 straps as sources (section 11.1) is
-0.137% on VSS and 0.114% on VDD for A3 (a3-rec) and 0.143% on VSS and 0.119% on VDD for B3
-(b3-rec), against the limit of 3%.
+0.137% on VSS and 0.114% on VDD for A3 (a3-rec) and 0.143% on VSS and
+0.119% on VDD for B3 (b3-rec), against the limit of 3%.
 
 13.2 Timing views
 -----------------
