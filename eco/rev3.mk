@@ -44,7 +44,7 @@ $(eval $(call content_stamp,rev3_$(1)_1,$(2)/stage_1/power_floors.tcl $(3)/final
 
 $(2)/stage_1/final.def: $(STAMPS)/rev3_$(1)_1.hash
 	@mkdir -p $$(@D)
-	$(POWER_GUARDS) POWER_FLOORS=$$(@D)/power_floors.tcl POWER_SIZES_OUT=$$(@D)/power_sizes.tcl FILL_CELLS="$(FILL_CELLS)" \
+	$$(POWER_GUARDS) POWER_FLOORS=$$(@D)/power_floors.tcl POWER_SIZES_OUT=$$(@D)/power_sizes.tcl FILL_CELLS="$(FILL_CELLS)" \
 	  DB_IN=$(3)/final.odb SPEF_IN=$(3)/parasitics DB_OUT=$$(@D)/final.odb DEF_OUT=$$@ CORE_PERIOD_NS=$(4) \
 	  $(PIN) $(PNR_SCRIPT) eco/rev3_layout.tcl > $$(@D)/layout.log 2>&1 || { tail -20 $$(@D)/layout.log; exit 1; }
 	grep -E '^(rev|round)' $$(@D)/layout.log
@@ -66,7 +66,7 @@ $(eval $(call content_stamp,rev3_$(1)_2,$(2)/stage_2/noise_edits.tcl $(2)/stage_
 
 $(2)/final.def: $(STAMPS)/rev3_$(1)_2.hash
 	@mkdir -p $(2)/stage_2
-	$(POWER_GUARDS) POWER_FLOORS=$(2)/stage_1/power_floors.tcl POWER_START_SIZES=$(2)/stage_1/power_sizes.tcl \
+	$$(POWER_GUARDS) POWER_FLOORS=$(2)/stage_1/power_floors.tcl POWER_START_SIZES=$(2)/stage_1/power_sizes.tcl \
 	  NOISE_EDITS=$(2)/stage_2/noise_edits.tcl FILL_CELLS="$(FILL_CELLS)" \
 	  DB_IN=$(2)/stage_1/final.odb SPEF_IN=$(2)/stage_1/parasitics DB_OUT=$(2)/final.odb DEF_OUT=$$@ \
 	  CORE_PERIOD_NS=$(4) $(PIN) $(PNR_SCRIPT) eco/rev3_settle.tcl > $(2)/layout.log 2>&1 \
@@ -215,3 +215,20 @@ picture-a3: doc/rcp_a3_power.png
 
 doc/rcp_a3_power.png: $(A3_OUT)/final.def signoff/rcp_a3_except.toml flow/picture.py
 	python3 flow/picture.py $(A3_OUT)/final.def $@ 1200 signoff/rcp_a3_except.toml
+
+# ----------------------------------------------------------------------------
+# The fourth attempt: A3's method with the trunk cells resized too
+# ----------------------------------------------------------------------------
+
+# Built under a revision name of its own, so that its stamps stay apart from
+# A3's (record rev3-eco, section 2, run a3-try4)
+A3T_OUT := build/rcp_a3t
+
+$(eval $(call rev3_layout_rules,a3t,$(A3T_OUT),$(A2_OUT),8.333))
+$(eval $(call revision_rules,a3t,$(A3T_OUT),8.333))
+$(eval $(call glitch_rules,a3t,$(A3T_OUT)))
+
+$(A3T_OUT)/stage_1/final.def $(A3T_OUT)/final.def: POWER_TRUNKS := 1
+
+.PHONY: eco-a3-trunks
+eco-a3-trunks: $(A3T_OUT)/final.def $(A3T_OUT)/final.gds $(A3T_OUT)/timing.txt

@@ -156,7 +156,8 @@ where the second saved 2.72 mW, since the 1,072 cells next to the trunks,
 A2, keep their size.
 
 The fourth attempt, the third's method with the trunk cells included
-(``POWER_TRUNKS=1``, built in a folder of its own), resizes 1,604 cells and
+(``POWER_TRUNKS=1``, make eco-a3-trunks, built as revision a3t in a folder
+of its own), resizes 1,604 cells and
 saves 2.43 mW (3.2%, run a3-try4). Its second stage gave back 77 cells (32
 for slew, 30 for hold), and it meets the clock report (slew at most 0.146
 ns, clk_core's registers within 0.267 ns of the mean) and the glitch check,
