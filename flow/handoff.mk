@@ -112,16 +112,16 @@ $(eval $(call views_rules,b,B,$(VIEWS_B_DB),8.0))
 # Targets
 # ----------------------------------------------------------------------------
 
-# Release 1.3 hands off revisions A3 and B3 (eco/rev3.mk); the views of
-# release 1.2's A2 and B2 (eco/rev2.mk), release 1.1's A1 and B1
-# (eco/rev1.mk) and release 1.0's A and B stay buildable by targets of their
-# own
+# Release 1.3 hands off revisions A2 and B2 (eco/rev2.mk), the
+# lowest-power revisions that sign off; the views of A3 and B3 (eco/rev3.mk),
+# which miss their power goal, of release 1.1's A1 and B1 (eco/rev1.mk) and
+# of release 1.0's A and B stay buildable by targets of their own
 .PHONY: views views-a views-b check-views check-views-a check-views-b check-views-bad
 
-views: views-a3 views-b3
+views: views-a2 views-b2
 views-a: $(VIEWS_FILES_a)
 views-b: $(VIEWS_FILES_b)
-check-views: check-views-a3 check-views-b3
+check-views: check-views-a2 check-views-b2
 
 # ----------------------------------------------------------------------------
 # The checks on bad input
