@@ -15,8 +15,11 @@ between the receiver's digital front end (south) and the host subsystem
 synth-1). Revision A runs clk_core at 8.333 ns (120 MHz) and is frozen at run
 final-17 (the specification, section 12). Revision B runs it at 8.0 ns
 (125 MHz) and is made from that layout by timing ECO rounds (section 9).
-Release 1.1 hands off revisions A1 and B1, which are A and B with a late
-functional ECO (section 11).
+Release 1.1 made revisions A1 and B1 from A and B by a late functional ECO
+(section 11), and release 1.2 made A2 and B2 from those by a clock-tree and
+noise ECO (section 12). Release 1.3 hands off A2 and B2; its revisions A3
+and B3, A2 and B2 with a power-recovery ECO, miss their power goal and are
+not handed off (section 13).
 
 The pins, straps and timing figures below are read from the final layout of
 run final-17 and from the hand-off views built from it (section 10). The
@@ -552,8 +555,9 @@ fast corner, on scan paths into those registers, falls to +0.069 ns in A2 and
 +0.043 ns in B2 (sign-off runs a2-rec and b2-rec; record rev2-eco, section
 4).
 
-``make views`` writes A2's and B2's views into ``build/views/a2`` and
-``build/views/b2``, with the same files as section 10. ``make views-a1`` and
+``make views`` writes A2's and B2's views, the hand-off of releases 1.2
+and 1.3, into ``build/views/a2`` and ``build/views/b2``, with the same files
+as section 10. ``make views-a1`` and
 ``make views-b1`` still write A1's and B1's.
 
 13 Revisions A3 and B3
@@ -566,14 +570,23 @@ changes nothing else: the RTL, the pins, the outline, the power grid, the
 SRAMs and every cell's place are those of A2 and B2, and so is the behaviour
 at the pins. Section 11 holds for A3 and B3 as it stands.
 
+Release 1.3 does not hand off A3 and B3: both miss the power goal of their
+sign-off configurations (73.885 mW against 71.8 mW and 75.933 mW against
+73.7 mW, the specification, section 15), so their sign-off runs end open
+(a3-rec, b3-rec), and the release goes on with A2 and B2, the lowest-power
+revisions that sign off (section 12). A3 and B3 are described here so that
+a chip can plan for them: they meet every other check, and their pins and
+behaviour are A2's and B2's.
+
 13.1 Power and IR drop
 ----------------------
 
 The workload's power at the typical corner is below by group, in mW, from
 sign-off's power runs of each final layout (a2-power, a3-try3, b2-rec,
 b3-try3, which read the layouts of the record runs a3-rec and b3-rec). At
-this workload the chip's power budget can allot the block 73.9 mW with A3
-at 120 MHz and 75.9 mW with B3 at 125 MHz.
+this workload the chip's power budget has to allot the block 75.6 mW with
+A2 at 120 MHz and 77.6 mW with B2 at 125 MHz, the revisions handed off, and
+would allot 73.9 mW with A3 and 75.9 mW with B3.
 
 ========================================  =======  =======  =======  =======
 Group                                     A2       A3       B2       B3
@@ -614,6 +627,6 @@ ring_in against clk_ring, clk_rx's tree path), whose smaller trees are now
 up to 0.19 ns later at the slow corner. A chip that was timed with A2's or
 B2's views has to be timed again with A3's or B3's.
 
-``make views`` writes A3's and B3's views into ``build/views/a3`` and
-``build/views/b3``; ``make views-a2`` and ``make views-b2`` still write A2's
-and B2's.
+``make views-a3`` and ``make views-b3`` write A3's and B3's views into
+``build/views/a3`` and ``build/views/b3``; ``make views`` writes those of
+A2 and B2, the revisions handed off.

@@ -744,3 +744,13 @@ Clock report                                every limit of section 14.1, both
 Glitch check                                every judged net within 0.30 of the
                                             supply
 ==========================================  =====================================
+
+15.4 Hand-off
+-------------
+
+The power goal of section 15.1 is a goal of A3's and B3's sign-off
+configurations, so a revision that misses it is not signed off, whatever
+its other checks show. The release then hands off the lowest-power
+revisions that sign off with the release bars. In release 1.3 A3 and B3
+miss it (73.885 and 75.933 mW, record rev3-eco), and the revisions handed
+off are A2 and B2 (section 14).

@@ -301,11 +301,34 @@ u_trk.track_misses[44]), 0.009 ns higher. Both runs found 29 of 30 mutants
 and 19 of 20 control mutants, and coverage of 97.6% of lines and 94.6% of
 branches, as in release 1.2.
 
-``make signoff`` was not run end to end on a clean checkout for this
-release: its sign-off runs, with the release bars, would end on the open
-power goals, and the session had no room for its three hours after the
-record runs. The clean run of ``.ci/run`` at commit 1a6ed21 rebuilt all
-eight final layouts with the digests of the README.
+Since both goals stay open, A3 and B3 cannot pass the release bars, and
+release 1.3 goes on with the lowest-power revisions that sign off, A2 and
+B2 (specification, section 15.4). ``make signoff`` now signs those off with
+the release bars and runs every project check of A2, B2, A3 and B3; A3's
+and B3's sign-off runs are ``make signoff-a3b3``. It was run on a clean
+checkout of commit d0bc757 with an empty build folder (``make -j 2
+signoff``) and ended without failure in 8,957 s. It rebuilt the eight final
+layouts with the README's digests (A3 e915d51f..., B3 42199958...), and its
+sign-off runs of A2 and B2 (a2-rel13, b2-rel13) ended in SIGNOFF PASS with
+the release bars, 30 checks passed, with the figures of a2-rec and b2-rec;
+the lock check had nothing to compare in that checkout and reported N/A.
+Excerpt of its log::
+
+    SIGNOFF PASS rcp_a2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS rcp_b2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    instances: 151402 in the start (fill and taps apart), 0 added, 0 moved, 1470 resized, 0 removed
+    PASS frozen exceptions: signoff/rcp_a3_except.toml lists the layouts' changes (1470 tree cells resized, 0 cells moved)
+    PASS slow func clock slew at most 0.142 ns over 17962 tree pins, at clkbuf_10_10_0_clk_core/A (at most 0.15)
+    PASS glitch check a3: every judged net within 0.30 of the supply (worst 0.294 on net37125)
+    instances: 151402 in the start (fill and taps apart), 0 added, 0 moved, 1368 resized, 0 removed
+    instances: 151386 in the start (fill and taps apart), 74 added, 164 moved, 2066 resized, 58 removed
+    PASS glitch check b3: every judged net within 0.30 of the supply (worst 0.297 on reset_tree_182_net)
+    PASS build/views/b3/rcp_fast.lib: 560 arcs within 0.010 ns of build/views/b3/work/ports_fast.rpt
+    make signoff: every check of A2 and B2 and every project check of A3 and B3 passed
+
+In it, A3's and B3's final netlists were proved equal to the patched RTL
+with test_mode at 0 and at 1 (four EQUIVALENT verdicts), and both scan
+shift and reset-from-X simulations passed on each.
 
 The kit's extra DRC rules did not run to the end on A3's or B3's final GDS.
 Both runs (make drc-extra-a3 and drc-extra-b3, drc alone with the extra

@@ -76,7 +76,9 @@ clean checkout of commit 2231011 with an empty build folder, rebuilt both
 and signed them off with the release bars (runs a2-rel and b2-rel, SIGNOFF
 PASS, the same figures). Revisions A3 and B3 of release 1.3 are in record
 rev3-eco, with their rows from the sign-off runs a3-rec and b3-rec (SIGNOFF
-OPEN, the power goal open). The runs of the kit's extra DRC rules on their
+OPEN, the power goal open), so release 1.3 hands off A2 and B2: make signoff
+on a clean checkout of commit d0bc757 signed them off again with the release
+bars (runs a2-rel13 and b2-rel13, SIGNOFF PASS, the same figures). The runs of the kit's extra DRC rules on their
 layouts, drc-extra-a3 and drc-extra-b3, were stopped early by a memory
 guard and gave no result.
 
