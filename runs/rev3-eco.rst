@@ -330,14 +330,22 @@ In it, A3's and B3's final netlists were proved equal to the patched RTL
 with test_mode at 0 and at 1 (four EQUIVALENT verdicts), and both scan
 shift and reset-from-X simulations passed on each.
 
-The kit's extra DRC rules did not run to the end on A3's or B3's final GDS.
-Both runs (make drc-extra-a3 and drc-extra-b3, drc alone with the extra
-rules, runs drc-extra-a3 and drc-extra-b3) were started beside the record
-runs under a guard that stops a run when the machine's free memory falls
-under 3 GB, and the guard stopped them 12 and 14 minutes in, in the deck's
-first parts, without a result. At about 2.7 hours each on one core
-(drc-extra-17j) they did not fit again in this release, so the extra rules
-have still run on revision A's final layout alone.
+The kit's extra DRC rules have not yet given a result on A3's or B3's
+final GDS. The first runs (make drc-extra-a3 and drc-extra-b3, drc alone
+with the extra rules) were started beside the record runs under a guard
+that stops a run when the machine's free memory falls under 3 GB, and the
+guard stopped them 12 and 14 minutes in, in the deck's first parts. Three
+more starts beside ``make signoff`` on the clean checkout were stopped the
+same way (B3 after 23 minutes, A3 after 28, and A3 again after 11 at two
+threads): each run holds 13 to 17 GB while its side parts run, and the
+sign-off run beside it up to 15 GB. The commands of the two targets were
+then started again by hand on the same final GDS (sha256 35751ba3... for A3,
+64c8ad97... for B3), A3's while B2's sign-off run was ending and B3's once
+``make signoff`` had ended, at four threads each. Their side parts (extra1
+to extra5, front, back and wells) ended with reports, but the front-end
+part, which runs on one core and took 9,130 s on A (drc-extra-17j), had run
+for about three hours on each without ending when this record was written,
+so there is no verdict on either yet.
 
 5 Unchecked and weak points
 ===========================
