@@ -330,28 +330,44 @@ In it, A3's and B3's final netlists were proved equal to the patched RTL
 with test_mode at 0 and at 1 (four EQUIVALENT verdicts), and both scan
 shift and reset-from-X simulations passed on each.
 
-The kit's extra DRC rules have not yet given a result on A3's or B3's
-final GDS. The first runs (make drc-extra-a3 and drc-extra-b3, drc alone
-with the extra rules) were started beside the record runs under a guard
-that stops a run when the machine's free memory falls under 3 GB, and the
-guard stopped them 12 and 14 minutes in, in the deck's first parts. Three
-more starts beside ``make signoff`` on the clean checkout were stopped the
-same way (B3 after 23 minutes, A3 after 28, and A3 again after 11 at two
-threads): each run holds 13 to 17 GB while its side parts run, and the
-sign-off run beside it up to 15 GB. The commands of the two targets were
-then started again by hand on the same final GDS (sha256 35751ba3... for A3,
-64c8ad97... for B3), A3's while B2's sign-off run was ending and B3's once
-``make signoff`` had ended, at four threads each. Their side parts (extra1
-to extra5, front, back and wells) ended with reports, but the front-end
-part, which runs on one core and took 9,130 s on A (drc-extra-17j), had run
-for about three hours on each without ending when this record was written,
-so there is no verdict on either yet.
+The kit's extra DRC rules ran to the end on A3's final GDS and have not
+yet given a result on B3's. The first runs (make drc-extra-a3 and
+drc-extra-b3, drc alone with the extra rules) were started beside the
+record runs under a guard that stops a run when the machine's free memory
+falls under 3 GB, and the guard stopped them 12 and 14 minutes in, in the
+deck's first parts. Three more starts beside ``make signoff`` on the clean
+checkout were stopped the same way (B3 after 23 minutes, A3 after 28, and
+A3 again after 11 at two threads): each run holds 13 to 17 GB while its
+side parts run, and the sign-off run beside it up to 15 GB. The commands of
+the two targets were then started again by hand, A3's while B2's sign-off
+run was ending and B3's once ``make signoff`` had ended, at four threads
+each, side by side and beside one CI run.
+
+Run drc-extra-a3 read A3's final.def (sha256 e915d51f...) and final.gds
+(35751ba3...) and passed: 862 rules of the kit's deck with the extra rules,
+no marker, in 11,585 s (3 h 13 min wall, peak 7.1 GB for the sign-off
+process; the front-end part on one core took most of it, as on A).
+Excerpt of its log and report.json::
+
+    PASS  drc          3 of 3 items passed, 11585 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+                  RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+            note: density was not checked
+          gds/wires   0 shapes of the database are missing from the GDS
+          gds/cells   0 cells differ between the GDS and the database
+          deck        ran 862 KLayout rules
+    figures: drc_violations=0
+
+Run drc-extra-b3, on B3's final GDS (sha256 64c8ad97...), had ended its
+side parts (extra1 to extra5, front, back and wells) but not its front-end
+part when this record was written, so B3 has no verdict from the extra
+rules.
 
 5 Unchecked and weak points
 ===========================
 
-- The kit's extra DRC rules have not run to the end on A3 or B3 (section
-  4).
+- The kit's extra DRC rules have not run to the end on B3 (section 4); on
+  A3 they found no marker (run drc-extra-a3).
 - Power is sign-off's figure at the typical corner with activity from a run
   without cell delays, so glitch power is left out.
 - The size levers of section 1 are bounds with the wires as they are; the

@@ -78,9 +78,9 @@ PASS, the same figures). Revisions A3 and B3 of release 1.3 are in record
 rev3-eco, with their rows from the sign-off runs a3-rec and b3-rec (SIGNOFF
 OPEN, the power goal open), so release 1.3 hands off A2 and B2: make signoff
 on a clean checkout of commit d0bc757 signed them off again with the release
-bars (runs a2-rel13 and b2-rel13, SIGNOFF PASS, the same figures). The runs of the kit's extra DRC rules on
-A3's and B3's layouts, drc-extra-a3 and drc-extra-b3, have given no verdict
-(record rev3-eco, section 4).
+bars (runs a2-rel13 and b2-rel13, SIGNOFF PASS, the same figures). The kit's extra DRC rules found no
+marker on A3's layout (run drc-extra-a3); the run on B3's, drc-extra-b3, had
+not ended (record rev3-eco, section 4).
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
