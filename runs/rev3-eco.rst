@@ -330,8 +330,8 @@ In it, A3's and B3's final netlists were proved equal to the patched RTL
 with test_mode at 0 and at 1 (four EQUIVALENT verdicts), and both scan
 shift and reset-from-X simulations passed on each.
 
-The kit's extra DRC rules ran to the end on A3's final GDS and have not
-yet given a result on B3's. The first runs (make drc-extra-a3 and
+The kit's extra DRC rules ran to the end on A3's and B3's final GDS and
+found no marker on either. The first runs (make drc-extra-a3 and
 drc-extra-b3, drc alone with the extra rules) were started beside the
 record runs under a guard that stops a run when the machine's free memory
 falls under 3 GB, and the guard stopped them 12 and 14 minutes in, in the
@@ -358,16 +358,20 @@ Excerpt of its log and report.json::
           deck        ran 862 KLayout rules
     figures: drc_violations=0
 
-Run drc-extra-b3, on B3's final GDS (sha256 64c8ad97...), had ended its
-side parts (extra1 to extra5, front, back and wells) but not its front-end
-part when this record was written, so B3 has no verdict from the extra
-rules.
+Run drc-extra-b3 read B3's final.def (sha256 42199958...) and final.gds
+(64c8ad97...) and passed the same way: 862 rules, no marker, gds/wires and
+gds/cells with nothing missing or different, in 11,747 s (3 h 16 min wall,
+peak 7.4 GB for the sign-off process)::
+
+    PASS  drc          3 of 3 items passed, 11747 s
+    figures: drc_violations=0
 
 5 Unchecked and weak points
 ===========================
 
-- The kit's extra DRC rules have not run to the end on B3 (section 4); on
-  A3 they found no marker (run drc-extra-a3).
+- The kit's extra DRC rules found no marker on A3 and B3 (runs
+  drc-extra-a3 and drc-extra-b3), but have not run on A2 and B2, the
+  revisions handed off, nor on A1 and B1.
 - Power is sign-off's figure at the typical corner with activity from a run
   without cell delays, so glitch power is left out.
 - The size levers of section 1 are bounds with the wires as they are; the

@@ -79,8 +79,8 @@ rev3-eco, with their rows from the sign-off runs a3-rec and b3-rec (SIGNOFF
 OPEN, the power goal open), so release 1.3 hands off A2 and B2: make signoff
 on a clean checkout of commit d0bc757 signed them off again with the release
 bars (runs a2-rel13 and b2-rel13, SIGNOFF PASS, the same figures). The kit's extra DRC rules found no
-marker on A3's layout (run drc-extra-a3); the run on B3's, drc-extra-b3, had
-not ended (record rev3-eco, section 4).
+marker on A3's and B3's layouts (runs drc-extra-a3 and drc-extra-b3, record
+rev3-eco, section 4).
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
