@@ -21,7 +21,7 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 
 ci: bench bench-a1 rev1-tests-frozen coverage mutants model-check engine-benches place check-floorplan \
-    place-slack early scan cts global-route route final check-final gds scan-sim reset-x equivalence \
+    place-slack early scan cts global-route route final check-final check-final-fails gds scan-sim reset-x equivalence \
     check-views-bad eco eco-check eco-check-fail equivalence-b \
     eco-a1 eco-b1 equivalence-rev1 eco-check-a1 eco-check-b1 eco-a2 eco-b2 glitch-check-fails \
     eco-a3 eco-b3 equivalence-a3 equivalence-b3 eco-check-a3 eco-check-b3 frozen-except-fails compare-views-bad

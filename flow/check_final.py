@@ -5,6 +5,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 LAYOUT_CHECKS = [
     "final_sdc_unmatched_func",
@@ -29,12 +30,29 @@ args = parser.parse_args()
 # Pending rows
 # ----------------------------------------------------------------------------
 
-pending = set()
+# A row of a layout check names the faults that it lets through, in braces
+# ahead of its reason, separated by ', ' (names hold square brackets):
+#     final_unconstrained_func  {u_a/SCD, u_b/SCD} the reason
+# The check is then a listed miss only while it finds exactly those faults.
+pending = {}
 with open(args.pending) as pending_file:
-    for line in pending_file:
-        words = line.split()
+    for number, line in enumerate(pending_file, 1):
+        words = line.split(None, 1)
         if words and not words[0].startswith("#"):
-            pending.add(words[0])
+            pending[words[0]] = (number, words[1].strip() if len(words) > 1 else "")
+
+
+def listed_items(name):
+    """The faults that the row of name lets through, or an error text."""
+    number, reason = pending[name]
+    found = re.match(r"^\{([^{}]*)\}", reason)
+    if not found:
+        return None, f"its row ({args.pending}:{number}) lists no faults in braces"
+    items = [item.strip() for item in found.group(1).split(", ")]
+    if not all(items):
+        return None, f"its row ({args.pending}:{number}) holds an empty item"
+    return Counter(items), None
+
 
 failed = 0
 
@@ -60,23 +78,57 @@ def broken(name, detail):
     print(f"FAIL {name}: {detail}")
 
 
+def check_items(name, items, detail):
+    """A count of faults: a listed row lets through its own faults alone."""
+    global failed
+    if not items or name not in pending:
+        check(name, not items, f"{len(items)} {detail}")
+        return
+    allowed, error = listed_items(name)
+    if error:
+        broken(name, f"{len(items)} {detail}; {error}")
+        return
+    found = Counter(items)
+    extra = sorted((found - allowed).elements())
+    missing = sorted((allowed - found).elements())
+    if extra or missing:
+        failed += 1
+        print(f"FAIL {name}: {len(items)} {detail}; beyond its row in {args.pending}: "
+              f"{len(extra)} ({', '.join(extra[:5])}{', ...' if len(extra) > 5 else ''}); "
+              f"listed but not found: {len(missing)} ({', '.join(missing[:5])}{', ...' if len(missing) > 5 else ''})")
+    else:
+        print(f"MISS {name}: listed in {args.pending}, the {len(items)} faults of its row: {detail}")
+
+
 # ----------------------------------------------------------------------------
 # Layout and constraint checks
 # ----------------------------------------------------------------------------
 
-# A check that errs or prints no line fails, listed or not
+# A check that errs or prints no line fails, listed or not, and so does one
+# whose item lines do not add up to its count
 lines = {}
+items = {}
 try:
     with open(args.log) as log:
         for line in log:
-            match = re.match(r"^check (\S+) (\S+) ?(.*)$", line.rstrip("\n"))
-            if not match:
+            line = line.rstrip("\n")
+            match = re.match(r"^check (\S+) (\S+) ?(.*)$", line)
+            if match:
+                name, count, detail = match.groups()
+                if name in lines:
+                    lines[name] = ("error", f"printed twice in {args.log}")
+                else:
+                    lines[name] = (count, detail)
+                    items[name] = []
                 continue
-            name, count, detail = match.groups()
-            if name in lines:
-                lines[name] = ("error", f"printed twice in {args.log}")
-            else:
-                lines[name] = (count, detail)
+            match = re.match(r"^item (\S+) (.+)$", line)
+            if match:
+                name, item = match.groups()
+                if name not in items:
+                    lines[name] = ("error", f"an item line ahead of its check line in {args.log}")
+                    items[name] = []
+                else:
+                    items[name].append(item)
 except OSError as error:
     print(f"FAIL: cannot read {args.log}: {error}")
     sys.exit(1)
@@ -90,8 +142,10 @@ for name in LAYOUT_CHECKS:
         broken(name, f"did not run: {detail}")
     elif not count.isdigit():
         broken(name, f"unparsed count '{count}' in {args.log}")
+    elif int(count) != len(items[name]):
+        broken(name, f"counts {count} faults and names {len(items[name])} in {args.log}")
     else:
-        check(name, int(count) == 0, f"{count} {detail}")
+        check_items(name, items[name], detail)
 
 for name in lines:
     broken(name, f"unknown check in {args.log}")

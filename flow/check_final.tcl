@@ -19,13 +19,20 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # One line a check: "check NAME COUNT DETAIL", COUNT being the number of
-# faults, or "check NAME error REASON" where the check could not run.
+# faults, then "item NAME FAULT" for each of them, so that the gate can
+# compare them with the faults that a row of signoff/pending lists; or
+# "check NAME error REASON" where the check could not run. The body returns
+# the faults and the detail; an item is a name or a short fault text that
+# stays the same while the fault does.
 proc report {name body} {
   if {[catch {uplevel 1 $body} result]} {
     puts "check $name error [string map {\n { }} $result]"
   } else {
-    lassign $result count detail
-    puts "check $name $count $detail"
+    lassign $result items detail
+    puts "check $name [llength $items] $detail[first $items]"
+    foreach item $items {
+      puts "item $name [string map {\n { }} $item]"
+    }
   }
 }
 
@@ -41,68 +48,7 @@ proc first {items} {
 # Object queries of the SDC
 # ----------------------------------------------------------------------------
 
-# Each pattern of a query is looked up again on its own, so that a list with
-# one wrong name is still found. A query with -quiet may match nothing.
-namespace eval sdc_queries {
-  variable commands {get_ports get_pins get_cells get_nets get_clocks}
-  variable unmatched {}
-}
-
-proc sdc_queries::checked {command args} {
-  variable unmatched
-  set options {}
-  set patterns {}
-  set quiet 0
-  set of_objects 0
-  for {set i 0} {$i < [llength $args]} {incr i} {
-    set word [lindex $args $i]
-    switch -- $word {
-      -quiet      { set quiet 1 }
-      -of_objects { set of_objects 1; lappend options $word [lindex $args [incr i]] }
-      -filter - -hsc { lappend options $word [lindex $args [incr i]] }
-      default {
-        if {[string match -* $word]} {
-          lappend options $word
-        } else {
-          lappend patterns {*}$word
-        }
-      }
-    }
-  }
-  set found [::sdc_queries::original_$command {*}$args]
-  if {$quiet} {
-    return $found
-  }
-  if {$of_objects || [llength $patterns] == 0} {
-    if {[llength $found] == 0} {
-      lappend unmatched "$command $args"
-    }
-  } else {
-    foreach pattern $patterns {
-      if {[llength [::sdc_queries::original_$command {*}$options -quiet $pattern]] == 0} {
-        lappend unmatched "$command $pattern"
-      }
-    }
-  }
-  return $found
-}
-
-proc sdc_queries::wrap {} {
-  variable commands
-  variable unmatched {}
-  foreach command $commands {
-    rename ::$command ::sdc_queries::original_$command
-    interp alias {} $command {} ::sdc_queries::checked $command
-  }
-}
-
-proc sdc_queries::unwrap {} {
-  variable commands
-  foreach command $commands {
-    interp alias {} $command {}
-    rename ::sdc_queries::original_$command ::$command
-  }
-}
+source flow/sdc_queries.tcl
 
 # ----------------------------------------------------------------------------
 # Modes: unmatched queries and unconstrained endpoints
@@ -137,7 +83,7 @@ foreach {mode sdc} $mode_sdcs {
     if {$state eq "error"} {
       error $found
     }
-    list [llength $found] "queries in $sdc that match nothing[first $found]"
+    list $found "queries in $sdc that match nothing"
   }
 }
 
@@ -166,7 +112,7 @@ foreach {mode sdc} $mode_sdcs {
     if {[llength $endpoints] != $count} {
       error "check_setup counts $count unconstrained endpoints and names [llength $endpoints]"
     }
-    list $count "unconstrained endpoints with $sdc[first $endpoints]"
+    list $endpoints "unconstrained endpoints with $sdc"
   }
 }
 
@@ -218,7 +164,7 @@ report final_macros {
       }
     }
   }
-  list [llength $faults] "of [llength $macros] macros[first $faults]"
+  list $faults "of [llength $macros] macros"
 }
 
 # ----------------------------------------------------------------------------
@@ -248,7 +194,7 @@ report final_supply {
   if {$pins == 0} {
     error "no supply pin in the block"
   }
-  list [llength $faults] "of $pins supply pins off VDD or VSS[first $faults]"
+  list $faults "of $pins supply pins off VDD or VSS"
 }
 
 # ----------------------------------------------------------------------------
@@ -273,7 +219,7 @@ report final_unrouted {
       lappend open [$net getName]
     }
   }
-  list [llength $open] "of $nets signal nets of two or more pins have no wire[first $open]"
+  list $open "of $nets signal nets of two or more pins have no wire"
 }
 
 # ----------------------------------------------------------------------------
@@ -299,6 +245,7 @@ report final_port_cells {
   }
   set ports 0
   set faults {}
+  set distances {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
@@ -313,14 +260,19 @@ report final_port_cells {
       set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + \
                            abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
       if {$distance > $port_reach} {
-        lappend faults [format "%s at %.0f um" [$bterm getName] $distance]
+        lappend faults "[$bterm getName] [[$iterm getInst] getName]"
+        lappend distances [format "%.0f" $distance]
       }
     }
   }
   if {$ports == 0} {
     error "no signal port in the block"
   }
-  list [llength $faults] "cells of $ports signal ports over $port_reach um from their pin[first $faults]"
+  set reach ""
+  if {[llength $distances]} {
+    set reach " (up to [tcl::mathfunc::max {*}$distances] um)"
+  }
+  list $faults "cells of $ports signal ports over $port_reach um from their pin$reach"
 }
 
 # ----------------------------------------------------------------------------
@@ -333,10 +285,11 @@ report final_router_drc {
   if {$category eq "NULL"} {
     error "the DRC check stored no markers under final_check"
   }
-  set kinds {}
+  set markers {}
   foreach marker [$category getAllMarkers] {
-    dict incr kinds [[$marker getCategory] getName]
+    set box [$marker getBBox]
+    lappend markers [format "%s (%.3f %.3f)" [[$marker getCategory] getName] \
+                       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   }
-  set count [llength [$category getAllMarkers]]
-  list $count "router DRC violations, report $::env(DRC_OUT)[first [lmap {kind number} $kinds {string cat "$number $kind"}]]"
+  list $markers "router DRC violations, report $::env(DRC_OUT)"
 }

@@ -207,6 +207,25 @@ check-final: $(OUT)/final.def
 	    slow=$(OUT)/final_timing_slow.rpt fast=$(OUT)/final_timing_fast.rpt || exit 1; \
 	  [ $$status = 0 ] || { echo "FAIL: flow/check_final.tcl exited with $$status ($(OUT)/final_check.log)"; exit 1; }
 
+# The gate on a bad input: func constraints without irq_frame's output delay
+# leave one unconstrained endpoint beside the eight that signoff/pending
+# lists, and the gate must fail on it
+BAD_FINAL = $(OUT)/bad_final
+
+.PHONY: check-final-fails
+check-final-fails: $(OUT)/final.def
+	@mkdir -p $(BAD_FINAL)
+	sed 's/ rpt_valid irq_frame}/ rpt_valid}/' constraints/rcp_func.sdc > $(BAD_FINAL)/func_no_irq.sdc
+	! cmp -s constraints/rcp_func.sdc $(BAD_FINAL)/func_no_irq.sdc
+	MODE_SDCS="func $(BAD_FINAL)/func_no_irq.sdc shift constraints/rcp_shift.sdc" DB_IN=$(OUT)/final.odb \
+	  DRC_OUT=$(BAD_FINAL)/final_drc.rpt $(PNR_SCRIPT) flow/check_final.tcl > $(BAD_FINAL)/final_check.log 2>&1
+	python3 flow/check_final.py $(BAD_FINAL)/final_check.log \
+	  slow=$(OUT)/final_timing_slow.rpt fast=$(OUT)/final_timing_fast.rpt > $(BAD_FINAL)/gate.txt; \
+	  status=$$?; cat $(BAD_FINAL)/gate.txt; \
+	  if [ $$status = 1 ] && grep -q '^FAIL final_unconstrained_func: 9 .*beyond its row in signoff/pending: 1 (irq_frame); listed but not found: 0' \
+	    $(BAD_FINAL)/gate.txt; then echo "check-final-fails: failed as expected"; \
+	  else echo "FAIL check-final-fails: exit status $$status, or no miss of irq_frame alone"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Clock tree figures and scan shift on the final layout
 # ----------------------------------------------------------------------------
