@@ -13,6 +13,13 @@ VIEWS_THREADS ?= 4
 VIEWS_CPUS    ?=
 VIEWS_RUN      = $(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) $(call PNR_SCRIPT_THREADS,$(VIEWS_THREADS))
 
+# A plain STA session, which loads each SDC view with the delivered files
+# alone (flow/check_sdc_view.tcl)
+STA_SCRIPT ?= sta -no_init -no_splash -exit
+
+# The clocks whose port budgets count from their registers' mean arrival
+REF_CLOCKS = clk_core clk_rx clk_ring
+
 # Capacitance scale of each corner, as sign-off takes the nominal rules
 SPEF_SCALE_slow = 1.12
 SPEF_SCALE_typ  = 1
@@ -45,6 +52,7 @@ $$(eval $$(call content_stamp,views_$(1)_gds,$(3)/final.gds,))
 $$(eval $$(call content_stamp,views_$(1)_netlist,$(3)/final.v,))
 $$(eval $$(call content_stamp,views_$(1)_database,$(3)/final.odb,))
 $$(eval $$(call content_stamp,views_$(1)_sdc,constraints/rcp_func.sdc constraints/rcp_shift.sdc flow/resolve_sdc.py,$(4)))
+$$(eval $$(call content_stamp,views_$(1)_refs,constraints/rcp_func.sdc constraints/rcp_shift.sdc flow/arrival_refs.tcl,$(4) $(REF_CLOCKS)))
 $$(eval $$(call content_stamp,views_$(1)_layout,flow/write_views.tcl flow/wire_rc.tcl flow/abstract_lef.py,))
 $$(eval $$(call content_stamp,views_$(1)_model,flow/views_corner.tcl flow/timing_model.tcl,))
 $$(eval $$(call content_stamp,views_$(1)_ports,flow/views_corner.tcl flow/port_report.tcl,))
@@ -57,17 +65,30 @@ $(VIEWS_HOME)/$(1)/rcp.v: $(STAMPS)/views_$(1)_netlist.hash
 	@mkdir -p $$(@D)
 	cp $(3)/final.v $$@
 
-$(VIEWS_HOME)/$(1)/rcp_func.sdc: $(STAMPS)/views_$(1)_sdc.hash
+# The register clock pin that each port budget counts from, in each mode,
+# picked by the constraints' helper on the layout at the three corners
+$(VIEWS_HOME)/$(1)/work/refs_%.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/$(1)/rcp_$(corner).spef) \
+    $(STAMPS)/views_$(1)_database.hash $(STAMPS)/views_$(1)_refs.hash
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --period $(4) > $$@.new && mv $$@.new $$@
+	$$(if $$(filter func,$$*),CORE_PERIOD_NS=$(4)) DB_IN=$(3)/final.odb SPEF_IN=$(VIEWS_HOME)/$(1)/rcp_CORNER.spef \
+	  MODE_SDC=constraints/rcp_$$*.sdc REF_CLOCKS='$(REF_CLOCKS)' REFS_OUT=$$@ \
+	  $$(VIEWS_RUN) flow/arrival_refs.tcl > $(VIEWS_HOME)/$(1)/work/refs_$$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_HOME)/$(1)/work/refs_$$*.log; exit 1; }
 
-$(VIEWS_HOME)/$(1)/rcp_shift.sdc: $(STAMPS)/views_$(1)_sdc.hash
+$(VIEWS_HOME)/$(1)/rcp_func.sdc: $(STAMPS)/views_$(1)_sdc.hash $(VIEWS_HOME)/$(1)/work/refs_func.txt
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py constraints/rcp_shift.sdc $(2) > $$@.new && mv $$@.new $$@
+	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --refs $(VIEWS_HOME)/$(1)/work/refs_func.txt \
+	  --period $(4) > $$@.new && mv $$@.new $$@
 
-$(VIEWS_HOME)/$(1)/work/model_func.sdc: $(STAMPS)/views_$(1)_sdc.hash
+$(VIEWS_HOME)/$(1)/rcp_shift.sdc: $(STAMPS)/views_$(1)_sdc.hash $(VIEWS_HOME)/$(1)/work/refs_shift.txt
 	@mkdir -p $$(@D)
-	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --period $(4) --no-drivers > $$@.new && mv $$@.new $$@
+	python3 flow/resolve_sdc.py constraints/rcp_shift.sdc $(2) --refs $(VIEWS_HOME)/$(1)/work/refs_shift.txt \
+	  > $$@.new && mv $$@.new $$@
+
+$(VIEWS_HOME)/$(1)/work/model_func.sdc: $(STAMPS)/views_$(1)_sdc.hash $(VIEWS_HOME)/$(1)/work/refs_func.txt
+	@mkdir -p $$(@D)
+	python3 flow/resolve_sdc.py constraints/rcp_func.sdc $(2) --refs $(VIEWS_HOME)/$(1)/work/refs_func.txt \
+	  --period $(4) --no-drivers > $$@.new && mv $$@.new $$@
 
 # Abstract and typical parasitics from one session
 $(VIEWS_HOME)/$(1)/rcp.lef $(VIEWS_HOME)/$(1)/rcp_typ.spef &: $(STAMPS)/views_$(1)_database.hash \
@@ -95,10 +116,20 @@ $(VIEWS_HOME)/$(1)/work/ports_%.rpt: $(VIEWS_HOME)/$(1)/rcp_%.spef $(VIEWS_HOME)
 	  VIEWS_PERIOD_NS=$(4) REPORT_OUT=$$@ $$(VIEWS_RUN) flow/port_report.tcl > $(VIEWS_HOME)/$(1)/work/ports_$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_HOME)/$(1)/work/ports_$$*.log; exit 1; }
 
-# Each corner's model against the same corner's port paths
+# Each SDC view loads in a plain STA session with the view's netlist and the
+# kit's views alone, and each corner's model stands against the same
+# corner's port paths
 check-views-$(1): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HOME)/$(1)/rcp_$(corner).lib $(VIEWS_HOME)/$(1)/work/ports_$(corner).rpt) \
-    flow/check_model.py
-	status=0; for corner in $(VIEWS_CORNERS); do \
+    $(VIEWS_HOME)/$(1)/rcp.v $(VIEWS_HOME)/$(1)/rcp_func.sdc $(VIEWS_HOME)/$(1)/rcp_shift.sdc \
+    flow/check_model.py flow/check_sdc_view.tcl flow/sdc_queries.tcl
+	status=0; for mode in func shift; do \
+	  VIEW_SDC=$(VIEWS_HOME)/$(1)/rcp_$$$$mode.sdc VIEW_NETLIST=$(VIEWS_HOME)/$(1)/rcp.v \
+	    $$(STA_SCRIPT) flow/check_sdc_view.tcl > $(VIEWS_HOME)/$(1)/work/load_$$$$mode.log 2>&1; \
+	  load=$$$$?; grep '^PASS\|^FAIL' $(VIEWS_HOME)/$(1)/work/load_$$$$mode.log \
+	    || echo "FAIL $(VIEWS_HOME)/$(1)/rcp_$$$$mode.sdc: no verdict in $(VIEWS_HOME)/$(1)/work/load_$$$$mode.log"; \
+	  [ $$$$load = 0 ] || status=1; \
+	done; \
+	for corner in $(VIEWS_CORNERS); do \
 	  echo "$(2) $$$$corner:"; \
 	  python3 flow/check_model.py $(VIEWS_HOME)/$(1)/rcp_$$$$corner.lib $(VIEWS_HOME)/$(1)/work/ports_$$$$corner.rpt \
 	    $(VIEWS_HOME)/$(1)/work/model_func.sdc $$(MODEL_PORTS) || status=1; \
@@ -138,12 +169,18 @@ define EXPECT_FAIL
 	  else echo "FAIL $(1): exit status $$status, or no '$(3)'"; exit 1; fi
 endef
 
-# The cut model of one corner passes. A copy that holds the slow corner's
+# A view of one register that names its reference pin loads, and one that
+# sources the constraints' helper fails. The cut model of one corner passes. A copy that holds the slow corner's
 # early clock-to-output of rpt_valid fails, and so do an arc of the wrong
 # type, an unreadable line and a missing model. An abstract with a pin on
 # the east edge fails too.
 check-views-bad:
 	@mkdir -p $(BAD_DIR)
+	VIEW_SDC=tests/cases/view_good.sdc VIEW_NETLIST=tests/cases/view_tiny.v $(STA_SCRIPT) flow/check_sdc_view.tcl \
+	  > $(BAD_DIR)/view_good.txt 2>&1 || { cat $(BAD_DIR)/view_good.txt; exit 1; }
+	grep '^PASS' $(BAD_DIR)/view_good.txt
+	$(call EXPECT_FAIL,view_sources,VIEW_SDC=tests/cases/view_sources.sdc VIEW_NETLIST=tests/cases/view_tiny.v \
+	  $(STA_SCRIPT) flow/check_sdc_view.tcl,^FAIL tests/cases/view_sources.sdc: stops at an error: sources /opt/signoff/sdc.tcl)
 	$(call CUT_CHECK,tests/cases/model_cut.lib,tests/cases/ports_cut.rpt)
 	$(call EXPECT_FAIL,slow_copy,$(call CUT_CHECK,tests/cases/model_bad.lib,tests/cases/ports_cut.rpt),^FAIL early clock-to-output rpt_valid rise)
 	sed 's/timing_type : setup_rising/timing_type : setup_falling/' tests/cases/model_cut.lib > $(BAD_DIR)/no_setup.lib
