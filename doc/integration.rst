@@ -416,9 +416,10 @@ records of its ECO runs (eco-N). This document holds none of them.
 10 Hand-off views
 =================
 
-Each revision is delivered as the files below, written from the final
-layout by ``make views-a`` (revision A), ``make views-b`` (revision B) and
-``make views`` (revisions A1 and B1, section 11.2).
+Each revision is delivered as the files below, written from its final
+layout by ``make views-REV`` (``views-a`` for revision A, ``views-b2`` for
+B2 and so on). ``make views`` writes those of A2 and B2, the revisions that
+release 1.3 hands off.
 
 =====================  ======================================================
 File                   Contents
@@ -431,14 +432,27 @@ rcp_CORNER.spef        parasitics at slow, typ and fast (capacitance 1.12,
                        1.0 and 0.88 times the nominal extraction)
 rcp_CORNER.lib         timing model in func at slow, typ and fast
 rcp_func.sdc           func constraints, with the revision's clk_core period
-rcp_shift.sdc          shift constraints
+                       and the reference pins of the port budgets
+rcp_shift.sdc          shift constraints, with the reference pins of the port
+                       budgets
 =====================  ======================================================
+
+The port budgets count from each clock's mean arrival at its registers. Each
+SDC view names, for each clock, the clock pin of the register nearest that
+mean at the slow, typical and fast corners of the revision's layout, as a
+reference pin of its input and output delays, so that the views load in any
+STA session with the netlist and the kit's libraries alone. The clocks are
+to be propagated (set_propagated_clock), as at sign-off, so that each delay
+counts from its reference pin's clock arrival.
 
 Each model is written from the func constraints without the input drivers,
 so an input's arcs start at an ideal edge at the pin. ``make check-views``
-holds each model to the layout's own port paths at its corner. On the views
-of final-17 it passes at all three corners, with 560 arcs in each within
-0.010 ns.
+loads each SDC view of A2 and B2 in a plain STA session with the view's
+netlist and the kit's slow libraries, and fails where a view sources a file,
+stops at an error or holds a query that matches nothing. It then holds each
+model to the layout's own port paths at its corner. On the views of A2, B2,
+A3 and B3 (run views-27), every SDC view loads and every model passes at all
+three corners, with 560 arcs in each within 0.010 ns.
 
 The GDS holds the block's cells, filler cells and wires, but no metal or
 active fill. The kit's density rules were not checked on it; fill and the
