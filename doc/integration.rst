@@ -316,9 +316,10 @@ not derate its setup and hold checks again.
 Each clock domain has its own active-low reset. A reset is asserted
 asynchronously and released through a two-flop synchronizer of its own
 clock. A reset also clears parts of other domains through synchronizers of
-their clocks, so the clocks must run while a reset is low. The minimum
-lengths below cover three cycles of the slowest clock that each reset clears,
-rounded up, and are the same in both revisions.
+their clocks, so the clocks must run while a reset is low. Outside reset
+every clock must run continuously. The minimum lengths below cover three
+cycles of the slowest clock that each reset clears, rounded up, and are the
+same in both revisions.
 
 ==============  =======  ===========================================  ==============
 Reset           Minimum  Clears                                       Slowest clock

@@ -163,7 +163,8 @@ Bits           Width    Content
 CTRL.READBACK (section 5) is sampled when the core takes the first beat of a
 frame (rx_sof) from the FIFO, and arms a readback for that frame. The readback
 is sent through rpt_data after irq_frame, as plain 64-bit data beats with the
-same handshake.
+same handshake. With rpt_ready high, a readback takes about two clk_core cycles
+a beat, and the receiver stays held off during a cube readback (section 2.3).
 
 ===========  ====================================================================
 READBACK     Beats
@@ -215,14 +216,18 @@ write, core running               data passed; the write takes effect within 8 c
                                   cycles after the status; status 2'b01
 core half in reset at bit 13      data passed; no access; status 2'b10
 rst_core_n or rst_ring_n          status 2'b10 when the node is still running; a write
-asserted after bit 13             may or may not have taken effect
+asserted after bit 13             may or may not have taken effect, and the data of a
+                                  read is undefined
 other node address                nothing replaced
 ================================  ======================================================
 
 Status 2'b00 is sent by the host and comes back unchanged when no node
 answered. Because rst_core_n reaches the ring half through a synchronizer, a
 core reset asserted within three clk_ring cycles before bit 54 can still be
-answered with 2'b01.
+answered with 2'b01. The release of rst_core_n reaches the node through the
+core's reset synchronizer and two more synchronizers, so a packet whose bit 13
+comes within 3 clk_ring cycles after rst_core_n rises can still be answered
+with 2'b10.
 
 After rst_ring_n rises, the node needs 2 clk_ring cycles before it sees a start
 bit, so the host must wait at least 3 cycles. A packet cut by rst_ring_n is
@@ -242,10 +247,11 @@ Address  Name      Access  Fields                                     Reset
 0x00     ID        RO      [31:0] identification 0x5243_5001          0x52435001
 0x01     CTRL      RW      [1:0] READBACK: 0 none, 1 cube,            0x00000000
                            2 detection list, 3 none
-0x02     STATUS    RO      [15:0] frames processed; [23:16] marker    0x00000000
-                           errors (saturating); [24] detection
-                           overflow of the last frame; [31:25]
-                           detections of the last frame
+0x02     STATUS    RO      [15:0] frames processed, wrapping;         0x00000000
+                           [23:16] marker errors (saturating); [24]
+                           detection overflow of the last frame;
+                           [31:25] detections in the last frame's
+                           list (0 to 64)
 0x03     CFAR      RW      [1:0] TRAIN_LOG2 (training cells a side    0x00003009
                            are 1 << TRAIN_LOG2); [4:2] GUARD (guard
                            cells a side); [15:8] SCALE (unsigned,
@@ -256,8 +262,9 @@ Address  Name      Access  Fields                                     Reset
                            8 fraction bits); [18:16] CONFIRM (hits
                            to confirm); [22:20] MISSES (misses to
                            free)
-0x06     TRACKS    RO      [15:0] dropped detections, saturating;     0x00000000
-                           [20:16] live tracks
+0x06     TRACKS    RO      [15:0] dropped detections since            0x00000000
+                           rst_core_n, saturating; [20:16] live
+                           tracks
 0x08     CAL0      RW      antenna 0 calibration: [15:0] real,        0x00004000
                            [31:16] imaginary, signed, 14 fraction
                            bits
@@ -269,8 +276,14 @@ Address  Name      Access  Fields                                     Reset
 CFAR is sampled when the detector scan starts. GATE, FILTER and CALn are read
 while the frame's detections are processed, so a write to one of them during
 the detection phase can give that frame old values, new values or a mix of
-both; the order is free. Writes between frames take effect for the next frame.
-CTRL takes effect at the next frame's first beat.
+both, down to the two parts of one calibrated sample; the order is free.
+Writes between frames take effect for the next frame. CTRL takes effect at the
+next frame's first beat.
+
+STATUS and TRACKS take a frame's values field by field during its tracker
+update and report, and hold them from the cycle after its irq_frame until the
+next frame's update. The marker error count is the exception: it counts each
+error as it occurs.
 
 6 Resets
 ========
@@ -294,10 +307,14 @@ rst_core_n      150 ns   Core logic, registers, tracks and the frame in progress
 rst_rx_n        50 ns    Both halves of the ingest FIFO are reset and rx_ready is low.
                          The frame in ingest is dropped and ingest restarts at the next
                          rx_sof. A frame already complete is processed and reported.
+                         Beats still in the FIFO are lost, so a frame is processed only
+                         if its last beat has left the FIFO. The dropped frame is not
+                         counted as a marker error.
 rst_ring_n      150 ns   The ring node and both halves of the ring handshake are reset;
                          ring_out is 0. Registers keep their values. A register write
                          that the core is taking when rst_ring_n is asserted either
-                         takes effect in full or not at all.
+                         takes effect in full or not at all. A write answered with
+                         2'b01 has taken effect.
 ==============  =======  ===========================================================
 
 The receiver half's reset synchronizer takes rst_rx_n and rst_core_n
@@ -320,15 +337,16 @@ forced on by scan_en.
 8 Revisions
 ===========
 
-This document describes revisions A1 and B1 of release 1.1. Revisions A and B
-of release 1.0 differ from them at the ports in three points only, listed
-below. Host software that works with A1 and B1 must read the readback mode from
-each header. With A and B it must not change CTRL.READBACK while frames arrive
-back to back, and must not rely on a register write in progress across
+This document describes revisions A1 to A3 and B1 to B3, which are alike at
+the ports (release 1.3 hands off A2 and B2). Revisions A and B of release 1.0
+differ from them at the ports in three points only, listed below. Host
+software that works with A1 to A3 and B1 to B3 must read the readback mode
+from each header. With A and B it must not change CTRL.READBACK while frames
+arrive back to back, and must not rely on a register write in progress across
 rst_ring_n.
 
 =============================  ======================================  ======================================
-Point                          Revisions A and B (release 1.0)         Revisions A1 and B1 (release 1.1)
+Point                          Revisions A and B (release 1.0)         Revisions A1 to A3 and B1 to B3
 =============================  ======================================  ======================================
 Header bits 12:11              zero                                    CTRL.READBACK as sampled for the frame
 rst_ring_n during a register   part of the address could clear, so     the write takes effect in full or not

@@ -317,7 +317,7 @@ adjacent Doppler rows hold at most 32 strict 3x3 maxima, so the worst case is
 ==========================================  =======  =======
 Phase                                       Cycles   Limit
 ==========================================  =======  =======
-Doppler pass, 3 x 16 x 64 issues plus L     3,081    4,096
+Doppler pass, 2 + 3 x 16 x 64 issues + L    3,081    4,096
 Detector scan, 66 x 64 cells plus pipeline  4,264
 Detector stalls for beamformer reads        64
 Beamformer tail after the scan, bound       384
@@ -326,13 +326,18 @@ Report, 17 beats with rpt_ready high        25
 Rest of the frame                           4,837    4,900
 ==========================================  =======  =======
 
-The read-to-write latency L is 7 cycles, 4 for the read and 3 in the engine
-(butterfly, twiddle product, rounding), with the write issued straight from
-the engines' result registers. It is odd, so the reads and writes of one
-cycle use opposite halves of the store, and a point is read by the next stage
-at least 249 cycles after it was written. The testbench measures 3,081
-Doppler cycles in every frame and at most 4,636 cycles for the rest of the
-frame in the worst case (bench run test=worst, RTL of commit eef33f7).
+The Doppler count runs from the pass's start pulse to the cycle before its
+done pulse. The 2 cycles ahead of the issues are the start pulse and the
+controller's first cycle, and the read-to-write latency L is 7 cycles, 4 for
+the read and 3 in the engine (butterfly, twiddle product, rounding), with the
+write issued straight from the engines' result registers. L is odd, so the
+reads and writes of one cycle use opposite halves of the store, and a point is
+read by the next stage at least 249 cycles after it was written. The testbench
+measures 3,081 Doppler cycles in every frame and at most 4,636 cycles for the
+rest of the frame in the worst case (bench run test=worst, RTL of commit
+eef33f7). With two or three engines the pass makes two rounds of 3,072
+issues, and the count is 2 + 2 x 3,072 + L = 6,153 in every frame (run
+engines-28, make engine-benches at commit cec6026).
 
 The testbench prints FIGURE doppler_cycles (the header's count) and FIGURE
 rest_cycles (clk_core cycles from the frame's last receiver beat to irq_frame,
