@@ -77,10 +77,12 @@ and signed them off with the release bars (runs a2-rel and b2-rel, SIGNOFF
 PASS, the same figures). Revisions A3 and B3 of release 1.3 are in record
 rev3-eco, with their rows from the sign-off runs a3-rec and b3-rec (SIGNOFF
 OPEN, the power goal open), so release 1.3 hands off A2 and B2: make signoff
-on a clean checkout of commit d0bc757 signed them off again with the release
-bars (runs a2-rel13 and b2-rel13, SIGNOFF PASS, the same figures). The kit's extra DRC rules found no
+on a clean checkout of commit d5c89fc signed them off again with the release
+bars (runs a2-rel27 and b2-rel27, SIGNOFF PASS, the same figures). The kit's extra DRC rules found no
 marker on A3's and B3's layouts (runs drc-extra-a3 and drc-extra-b3, record
-rev3-eco, section 4).
+rev3-eco, section 4). The final gate's rows of a fault count and the SDC
+views that load without the sign-off installation are in record views-27
+(runs gate-27 and views-27), with no layout changed.
 
 The placed area holds the scan flops and the buffers of placement repair
 (place-3: 67% of the core with the SRAMs). The synthesis slack is taken with ideal clocks and wire loads from fan-out,
